@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, and a second time later. Each finding below gives the failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A program reads the packet length, or data and data_end, from the
+       context (``*(u32 *)(r1 + 0)``). With only packet, stack and map
+       spaces, every such packet got verdict 0 and direct packet access
+       could not run.
+     - Read-only context space. r1 holds its base at start, and the fields
+       come from flops on the aligner bus.
+     - ``test=review``: context reads and loads between data and data_end,
+       checked against the model
+   * - R2
+     - high
+     - ``r2 = *(u16 *)(r2 + 12); if r2 != 8 goto drop`` on an IPv4 frame.
+       With every packet load byte-swapped, LDX read 0x0800 and every IPv4
+       packet was dropped.
+     - Only LD_ABS and LD_IND byte-swap. LDX is little-endian.
+     - ``test=review``: one field read by LD_ABS and by LDX, both sizes
+   * - R3
+     - high
+     - The 48-cycle filter. With no stall the verdict comes about 41 cycles
+       after slot ready, and one mispredicted forward branch, a JA, a split
+       pair and a load-use wait give 49.
+     - The program head is fetched, decoded and renamed before the slot is
+       ready. Only memory instructions wait for the slot.
+     - ``test=workload``: ``FIGURE filter_cycles`` against the goal of 48;
+       the counted schedule in the specification
+   * - R4
+     - high
+     - The host writes the upper half of an instruction, which passes the
+       check against the old lower half, then writes CALL into the lower
+       half, which nothing checks.
+     - The loader checks the lower half on arrival, holds it with its
+       address and commits on the matching upper half. An unmatched upper
+       half gets SLVERR.
+     - ``test=loader``: halves in both orders, CALL in the lower half, an
+       upper half alone, each response and the store read back
+   * - R5
+     - medium
+     - The program macro has no write mask, so writing instruction 1 of row
+       0 rewrote instruction 0.
+     - Row write as read-modify-write while halted.
+     - ``test=loader``: instructions loaded one at a time in random order,
+       whole program read back
+   * - R6
+     - medium
+     - Valid bits in the tag macro are not reset. After a core reset alone a
+       load hits a line from before the reset, and at power-up the hit is X.
+     - 256 valid flops cleared by reset and by invalidate in one cycle. The
+       macro holds the 34 tag bits.
+     - ``test=maps``: line changed in memory, core reset alone, load returns
+       the new value; four-state simulation after reset
+   * - R7
+     - medium
+     - A map load just behind a faulting packet load misses, the request
+       rises as the program ends, the host invalidates and the stale refill
+       lands afterwards.
+     - A refill is requested only for the oldest instruction. Invalidate
+       completes only with no refill outstanding.
+     - ``test=maps``: window fault followed by a map miss, then invalidate
+       with a delayed response; no request for the squashed load
+   * - R8
+     - medium
+     - ``rst_cfg_n`` alone during traffic cleared run, offset and limit, so
+       the core halted and later packets got verdict 0.
+     - Run, offset and limit are core registers, reset only by
+       ``rst_core_n``.
+     - ``test=resets``: ``rst_cfg_n`` alone in mid-traffic
+   * - R9
+     - medium
+     - With ICG SE tied to ``scan_en`` held at 1, OpenSTA passes no edge,
+       so the gated flops get no shift-path hold repair in the flow.
+     - The flow SDC leaves ``scan_en`` free. The ``shift`` sign-off SDC
+       leaves it free too, so the gated flops' scan paths are timed.
+     - ``signoff run`` in mode ``shift``, hold at FF, after the first routed
+       pass
+   * - R10
+     - medium
+     - Two separate trees give about 170 ps of skew between ``clk_core``
+       and ``clk_cfg`` on every crossing and about 1,000 hold buffers.
+     - A delay at the ``clk_cfg`` root after the tree brings its mean
+       latency to the core tree's, at both corners.
+     - Clock latency report after the tree, both corners
+   * - R11
+     - low
+     - 2,186 macro input pins each need about 50 ps of hold, which adds
+       4,000 to 10,000 hold cells to the size and the channels.
+     - Counted in the size estimate. Pin-edge channels are at least 10 um.
+     - Cell count by stage in the run table; the floorplan check
+   * - R12
+     - medium
+     - The loader rejects BPF-to-BPF calls and atomics, which the verifier
+       accepts.
+     - Stack atomics run as read-modify-write in the load/store pipe.
+       BPF-to-BPF calls stay rejected, since the callee's frame size is not
+       in the bytecode.
+     - ``test=review``: each stack atomic against the model; a pseudo call
+       rejected with code 2
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A program that exits without a packet access raises a verdict with
+       no packet, then another, without end.
+     - EXIT and faults commit only while a slot is ready.
+     - ``test=review``: a program with no packet access, verdicts counted
+       against packets
+   * - S2
+     - medium
+     - The ``shift`` sign-off SDC held ``scan_en`` at 1, so the scan paths
+       of clock-gated flops had no clock and no check.
+     - ``scan_en`` is left free in the ``shift`` sign-off SDC.
+     - ``signoff run`` in mode ``shift``
+   * - S3
+     - medium
+     - Halting a core whose program waits for a packet either left its head
+       in the pipeline or never completed.
+     - A program without a slot is discarded at halt. Run refetches from
+       instruction 0.
+     - ``test=control``: halt while waiting, load another program, run
+   * - S4
+     - medium
+     - An unaligned map load across a 32-byte line was checked against one
+       tag only.
+     - A crossing load checks both tags and refills each missing line.
+     - ``test=maps``: 8 bytes at line offset 28 with the second line
+       invalid and with a foreign tag
+   * - S5
+     - medium
+     - After a reset of one domain, the control registers and the core's
+       working copies disagree.
+     - Run, offset and limit live in the core. Reads return the core's
+       values, and accesses during core reset get SLVERR.
+     - ``test=resets``: write during core reset, read back after it

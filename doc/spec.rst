@@ -1,0 +1,376 @@
+Allier-BPF core specification
+=============================
+
+Allier-BPF is the packet filter core of a 400GbE SmartNIC capture path. The NIC
+carries 32 copies behind a flow-hash dispatcher. Each copy takes whole packets
+on a 128-bit AXI4-Stream port, runs one verifier-approved eBPF program on each
+packet and returns r0 as a 64-bit verdict. The block ``bpf_core`` is built flat
+on ASAP7 without SLVT cells at 830.08 MHz, with 18 SRAM macros and about
+50,000 standard cells.
+
+The ports and registers are given in the interface specification
+(``doc/interface.rst``). This document describes how the core works, and gives
+every rule that verification needs.
+
+Normal operation
+----------------
+
+The host halts the core, writes the program through the AXI4-Lite window, sets
+the maximum packet offset and the instruction limit, and sets run. The core
+fetches instruction 0 and runs the program ahead as far as it can without a
+packet. Packets arrive on the ingress port and fill four packet slots in turn.
+When the oldest filled slot is ready, the program's memory instructions may
+issue. When EXIT commits, the core presents r0 on the verdict port, frees the
+slot and starts the program again from instruction 0 for the next slot.
+
+Exactly one verdict is returned for each packet, in arrival order. A program
+never raises a verdict without a ready slot.
+
+Instruction set
+---------------
+
+The core executes the instruction set of *BPF Instruction Set Architecture*
+(RFC 9669), with the conformance groups and exceptions below. Section
+numbers refer to that document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (RFC 9669 section 2.4)
+     - implemented
+   * - base32, base64
+     - all instructions, except CALL, which the loader rejects
+   * - atomic32, atomic64
+     - ADD, OR, AND, XOR, each with and without FETCH, XCHG and CMPXCHG,
+       on the stack only
+   * - divmul32, divmul64
+     - all, signed and unsigned
+   * - packet (legacy LD_ABS, LD_IND)
+     - byte, half word and word
+   * - callx, BPF-to-BPF calls, helpers, tail calls
+     - rejected by the loader
+
+Arithmetic follows RFC 9669 section 4.1 exactly. Division by zero gives 0.
+Modulo by zero leaves the destination unchanged (64-bit) or its low 32 bits
+zero-extended (32-bit). Signed division of the most negative value by -1
+gives the most negative value, and the signed modulo gives 0. Shift counts are
+masked to 6 bits (64-bit) or 5 bits (32-bit). Every 32-bit ALU result is zero
+extended. MOVSX and the sign-extending loads (MEMSX) are implemented.
+
+``LD_IMM64`` (opcode 0x18) takes two instruction slots. Only source register
+0 (a plain 64-bit constant) is accepted. The driver resolves map references
+to constants in the map space before loading. The second slot has opcode 0x00
+and is otherwise ignored.
+
+``LD_ABS`` and ``LD_IND`` read the packet at the offset ``imm`` or
+``src + imm``, byte-swap from network order, zero-extend into r0 and leave r1
+to r5 unchanged. They are the only byte-swapping loads (review finding R2).
+``LDX`` is a plain little-endian load in every space.
+
+Address spaces
+--------------
+
+Every load and store address is a 64-bit value. The space is decoded from the
+high bits after the add of the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - addresses
+     - access
+   * - context
+     - 0x0000_0000_0000_1000 to 0x0000_0000_0000_10BF
+     - read only, any size, aligned to its size
+   * - packet
+     - 0x0000_0000_0001_0000 to 0x0000_0000_0001_07FF
+     - read only, any size, any alignment, inside the window
+   * - stack
+     - 0x0000_0000_0002_0000 to 0x0000_0000_0002_01FF
+     - read, write and atomics, aligned to the size
+   * - map
+     - 0x0000_8000_0000_0000 to 0x0000_FFFF_FFFF_FFFF
+     - read only, any size, any alignment, cached
+
+Any other address, a store or atomic outside the stack, a misaligned context
+or stack access, or an atomic of size other than 4 or 8 is a fault.
+
+At program start r1 holds the context base 0x1000 and r10 the stack top
+0x2_0200. Every other register reads 0 until written. The verifier forbids
+reading them, so the value is given only to make runs repeatable.
+
+Context
+~~~~~~~
+
+The context follows the layout of ``struct __sk_buff`` that a TC classifier
+sees, for the fields that this core offers. Loads of any size are allowed at
+offsets aligned to the size, and every other byte of the 192-byte context
+reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - field
+     - value
+   * - 0
+     - len
+     - captured length of the packet in bytes
+   * - 16
+     - protocol
+     - bytes 12 and 13 of the packet as stored (network order), zero-extended
+   * - 12
+     - queue_mapping
+     - slot number, 0 to 3
+   * - 76
+     - data
+     - packet space base, 0x1_0000
+   * - 80
+     - data_end
+     - 0x1_0000 plus the captured length
+
+Since data and data_end fit in 32 bits, the verifier's 32-bit context loads
+give usable pointers, and direct packet access works as it does in the kernel
+(review finding R1).
+
+Packet window
+~~~~~~~~~~~~~
+
+A packet load of size s at packet offset o is inside the window when
+``o + s <= min(len, max_offset)``, where len is the captured length and
+max_offset the control register of that name taken at packet start. A load
+outside the window is a window fault. This rule covers ``LD_ABS``, ``LD_IND``
+and ``LDX`` into the packet space alike.
+
+Faults
+~~~~~~
+
+A fault ends the program at the commit of the faulting instruction, with
+verdict 0. Nothing younger commits. The fault counters record it. A fault is
+one of these:
+
+* a window fault;
+* an access fault (an address outside every space, a store or atomic outside
+  the stack, a misaligned context or stack access);
+* the instruction limit: the committed instruction count of this packet
+  exceeds the limit register, taken at packet start;
+* a jump outside the program store (to an instruction number of 2,048 or more).
+
+A fault commits only while a slot is ready, like EXIT, so a fault before the
+first packet access waits for a packet and gives that packet verdict 0.
+
+Map space and map cache
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The map space is 47 bits wide: bits 46 to 13 are the tag, 12 to 5 the line
+index and 4 to 0 the byte in a 32-byte line. A map address ``a`` names map
+memory byte ``a[46:0]``, which the host writes outside the core.
+
+The cache is direct-mapped with 256 lines of 32 bytes. Word w (8 bytes) of
+line l is in data bank w at row l. The tag macro holds the 34 tag bits of each
+line, and a valid flop per line guards it. Reset and invalidate clear all 256
+valid flops in one cycle (review finding R6).
+
+A hit returns data with the load latency. A miss does not stall the pipeline.
+The load is marked in the commit buffer, and when it becomes the oldest
+instruction the core flushes everything younger, restores the rename map from
+the committed map, requests the line on the map request channel, writes the
+256-bit response into the four data banks, the tag and the valid flop in one
+cycle, and executes the load again. Only the oldest instruction requests a
+refill, so a squashed load never reaches the map port (review finding R7).
+
+A map load that crosses a 32-byte line boundary (for example 8 bytes at line
+offset 28) needs two lines. It is checked against both tags, and a line that
+misses is refilled in turn before the load completes. The aligner joins the
+bytes from the two lines.
+
+The map request carries the line address: ``map_req_addr`` is the 64-bit
+address of the line's first byte (bits 4 to 0 zero). Requests and responses
+follow the valid/ready rule: the request is held until ``map_req_ready``, and
+``map_rsp_ready`` is high only while a refill waits for its response. At most
+one refill is outstanding.
+
+Stack
+~~~~~
+
+The stack is 512 bytes in one masked 64x64 macro, byte-written through the
+bit mask. Stores are held in a store buffer until they commit and are then
+written to the macro, so nothing speculative reaches it. A load reads the
+macro and takes any younger bytes from the store buffer (store forwarding).
+
+Atomics execute when they are the oldest instruction, as a read, modify and
+write of one stack word. With FETCH, XCHG and CMPXCHG the old value goes to
+the source register (CMPXCHG: to r0), as RFC 9669 section 5.3 gives.
+
+Pipeline
+--------
+
+The core runs one packet at a time in program order. It fetches and renames
+two instructions a cycle, issues in order to three pipes (ALU0 with the
+iterative multiply and divide, ALU1, and the load/store pipe, at most one
+memory instruction a cycle), completes out of order and commits in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F0
+     - next PC (sequential, predicted target from D, redirect from X or
+       commit), program store addresses for two banks
+   * - F1
+     - program store read, selection of the two instruction slots, fetch
+       buffer
+   * - D
+     - predecode and decode, joining of the two halves of LD_IMM64, static
+       prediction (backward conditional and JA taken, forward conditional
+       not taken)
+   * - R
+     - rename through the map table, allocation of physical registers and
+       commit-buffer entries, checkpoint of the map on each conditional
+       branch
+   * - I
+     - in-order issue against ready bits and write-port reservations,
+       register-file read, bypass into the operand registers
+   * - X
+     - ALU operation and branch resolution; the load/store pipe forms the
+       address and checks the window
+   * - M1, M2
+     - load/store: macro read, then align, byte-swap and extend
+   * - C
+     - commit of up to two instructions a cycle, committed map update, free
+       of the old mappings, verdict at EXIT
+
+Program store organisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The program store is four 256x128 macros. Row r of bank b holds instruction
+8r+2b in bits 63 to 0 and instruction 8r+2b+1 in bits 127 to 64. Any two
+consecutive instructions lie in one bank or in two neighbouring banks, so
+fetch reads them in one cycle whatever the alignment.
+
+Rename and commit
+~~~~~~~~~~~~~~~~~
+
+The eleven architectural registers map onto ``PHYS_REGS`` physical registers
+(24). The physical register file has four read ports and two write ports.
+The commit buffer holds 12 instructions in program order and commits up to
+two a cycle. At program start the map table points every register at
+constant registers that hold 0, the context base and the stack top, and the
+free list holds every physical register.
+
+Issue and write ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Issue is in order, up to two instructions a cycle, one per pipe, at most one
+memory instruction. An instruction issues when its sources are ready or are
+being produced in this cycle by a result bus, and when its result can take a
+write port in the cycle its result appears. Write port 0 belongs to ALU0
+(including the multiplier and divider, which keep ALU0 busy until their
+result is written). Write port 1 is shared by ALU1 and the load/store pipe,
+and issue reserves it three cycles ahead for each load. An ALU operation
+goes to whichever ALU is free, so a pair split by a write-port conflict
+costs at most one cycle.
+
+Every memory instruction waits at issue until a slot is ready. ALU
+instructions and branches run ahead of the packet.
+
+Bypass
+~~~~~~
+
+Both ALU result buses and the load aligner bus feed the four operand muxes
+and both register-file write ports. The result is written at the same edge
+that captures a bypassed operand, so dependent ALU instructions issue back to
+back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - limit
+   * - ALU result to dependent ALU issue (``alu_use_cycles``)
+     - 1
+     - 1
+   * - load issue to dependent issue (``load_use_cycles``)
+     - 3
+     - 4
+   * - branch fetch to target fetch on a mispredict (``mispredict_cycles``)
+     - 6
+     - 7
+
+The mispredict figure is counted for a branch whose operands are ready when
+it reaches issue.
+
+Branches
+~~~~~~~~
+
+Branches resolve in X. A mispredicted branch squashes every younger
+instruction, restores the map table from its checkpoint and redirects fetch.
+EXIT and faults end the program at commit.
+
+Halt, run and program load
+--------------------------
+
+Writing run starts the program from instruction 0, with offset and limit
+taken afresh at each packet start. Writing halt stops the core. A program
+that holds a ready slot runs to its end and returns its verdict first. A
+program that has no slot yet is discarded at once, with everything it has
+fetched and renamed, and an outstanding refill is completed first. Status
+then reports halted. A later run refetches from instruction 0.
+
+The program store, the map invalidate and the program window are written
+only while the core reports halted. Each such access while running is
+refused with SLVERR and changes nothing.
+
+Reset
+-----
+
+Each reset pin is asserted asynchronously by the chip and passes a two-flop
+synchronizer in its own domain. From there every flop resets synchronously,
+and every clock gate's enable includes its domain's reset so that the gated
+flops see a clock edge. Macros are not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - core, slots, verdict and map ports, core-side control registers and
+       counters; ingress, verdict and map ports idle; AXI4-Lite accesses that
+       need the core complete with SLVERR
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles
+     - AXI4-Lite slave and loader only; filtering goes on
+   * - both
+     - the longer of the two
+     - everything
+
+A domain is in reset from the second ``clk_core`` (or ``clk_cfg``) edge after
+its pin falls until the first edge after its synchronizer releases, that is,
+two edges after the pin rises. While a domain is in reset its ports accept
+nothing and offer nothing.
+
+Clocks and the clock crossing
+-----------------------------
+
+``clk_cfg`` is ``clk_core`` divided by two, with rising edges aligned. All
+paths between them are timed as synchronous. Each transfer between the two
+domains is a four-phase request and acknowledge with the request's address
+and data held stable. The receiving side copies them into its own registers
+in the cycle it accepts the request, so a reset of the sending side cannot
+change a transfer half done. Writes that cross are idempotent and crossing
+reads have no side effects, so a request repeated after a reset of one side
+is harmless.
+
+Scan and clock gating
+---------------------
+
+Full scan uses SDFH flops with QN only, so chains invert. Chains 0 to 6 hold
+``clk_core`` flops and chain 7 holds ``clk_cfg`` flops. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with
+SE tied to ``scan_en``. The register file, the pipeline operand registers,
+the counters and the map refill buffer are gated.
