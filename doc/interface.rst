@@ -300,7 +300,12 @@ Program load
 
 Each instruction is written as two 32-bit halves, lower first. The loader
 checks the opcode in the lower half on arrival. A rejected lower half gets
-SLVERR, changes nothing and records its code in LOAD_STATUS. An accepted
+SLVERR, changes nothing and records its code in LOAD_STATUS. A helper call
+(CALL with source 0) can only be told from a tail call by its immediate, so
+its lower half is held, and its upper half is then refused with code 4 or 1.
+The upper half is also checked where the immediate selects the operation (the
+atomic operation and the byte-swap width); a bad one gets code 5. Byte and
+half-word atomics load, and fault when they run. An accepted
 lower half is held with its instruction number. The next write to the upper
 half of the same instruction commits both halves to the program store with
 OKAY. An upper half with no held lower half of the same instruction gets
