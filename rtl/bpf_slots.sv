@@ -65,6 +65,7 @@ module bpf_slots
   logic [3:0][11:0]          slot_length;
   logic [3:0][15:0]          slot_protocol;
   logic [11:0]               window_new;
+  logic [11:0]               length_now;
   logic [1:0]                read_slot;
   logic [3:0][63:0]          even_words;
   logic [3:0][63:0]          odd_words;
@@ -157,7 +158,7 @@ module bpf_slots
       ev_packet_in <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (beat_valid && beat_last && beat_slot == 2'(s)) begin
+        if (accept && pkt_tlast && ingress_slot == 2'(s)) begin
           filled[s] <= 1'b1;
         end else if (verdict_taken && release_slot == 2'(s)) begin
           filled[s] <= 1'b0;
@@ -174,7 +175,11 @@ module bpf_slots
 
   // The window is checked in M1, so a load in X in the cycle of pkt_start
   // already sees the new one.
-  assign window_new = (length < max_offset) ? length : max_offset;
+  // A slot is marked filled when its last beat is accepted, one cycle before that beat is written and its length
+  // is stored, so the window taken in that cycle uses the length being formed. The beat is in the macro before any
+  // load can read it.
+  assign length_now = (beat_valid && beat_last && beat_slot == slot) ? total_length : length;
+  assign window_new = (length_now < max_offset) ? length_now : max_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

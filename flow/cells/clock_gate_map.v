@@ -1,0 +1,9 @@
+// clock gate wrapper mapped onto the LVT integrated clock gate
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+  ICGx2_ASAP7_75t_L cell (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));
+endmodule

@@ -1,0 +1,66 @@
+# Flow stages, each behind a stamp that changes only when the stage's inputs change
+OPENROAD ?= openroad -no_init -no_splash -exit
+YOSYS ?= yosys
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
+STAMP = $(PYTHON) scripts/stamp.py
+
+export RTL_FILES
+
+.PHONY: platform synth scan floorplan pdn place check-floorplan vt-mix FORCE
+
+platform: build/platform/platform.tcl
+synth: build/synth/bpf_core.synth.v
+scan: build/scan/bpf_core.scan.odb
+floorplan: build/floorplan/bpf_core.floorplan.odb
+pdn: build/pdn/bpf_core.pdn.odb
+place: build/place/bpf_core.place.odb
+
+FORCE:
+
+build/platform/platform.tcl: flow/platform.py
+	$(PYTHON) flow/platform.py --out build/platform
+
+# stamps
+build/synth/inputs.sha: FORCE build/platform/platform.tcl
+	$(STAMP) $@ flow/synth.tcl flow/cells/clock_gate.v flow/cells/clock_gate_map.v scripts/cell_count.py \
+	  build/platform/platform.tcl $(RTL_FILES) --var PHYS_REGS=$(PHYS_REGS) --var RTL_FILES="$(RTL_FILES)"
+
+build/scan/inputs.sha: FORCE build/synth/bpf_core.synth.v
+	$(STAMP) $@ flow/setup.tcl flow/scan.tcl build/synth/bpf_core.synth.v
+
+build/floorplan/inputs.sha: FORCE build/scan/bpf_core.scan.odb
+	$(STAMP) $@ flow/setup.tcl flow/floorplan.tcl flow/pins.tcl build/scan/bpf_core.scan.odb
+
+build/pdn/inputs.sha: FORCE build/floorplan/bpf_core.floorplan.odb
+	$(STAMP) $@ flow/setup.tcl flow/pdn.tcl build/floorplan/bpf_core.floorplan.odb
+
+build/place/inputs.sha: FORCE build/pdn/bpf_core.pdn.odb
+	$(STAMP) $@ flow/setup.tcl flow/place.tcl flow/pins.tcl flow/stitch.tcl constraints/bpf_core.func.sdc \
+	  constraints/bpf_core.flow.sdc build/pdn/bpf_core.pdn.odb --var NUM_THREADS=$(NUM_THREADS)
+
+# stages
+build/synth/bpf_core.synth.v: build/synth/inputs.sha
+	$(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
+	$(PYTHON) scripts/cell_count.py build/synth/stat_units.txt --flat build/synth/stat.txt --out build/synth/cells_by_unit.txt
+	$(PYTHON) scripts/vt_mix.py $@ > build/synth/vt_mix.txt
+
+build/scan/bpf_core.scan.odb: build/scan/inputs.sha
+	$(OPENROAD) flow/scan.tcl > build/scan/scan.log 2>&1 || (tail -20 build/scan/scan.log; exit 1)
+
+build/floorplan/bpf_core.floorplan.odb: build/floorplan/inputs.sha
+	$(OPENROAD) flow/floorplan.tcl > build/floorplan/floorplan.log 2>&1 || (tail -20 build/floorplan/floorplan.log; exit 1)
+
+build/pdn/bpf_core.pdn.odb: build/pdn/inputs.sha
+	$(OPENROAD) flow/pdn.tcl > build/pdn/pdn.log 2>&1 || (tail -20 build/pdn/pdn.log; exit 1)
+
+build/place/bpf_core.place.odb: build/place/inputs.sha
+	$(OPENROAD) flow/place.tcl > build/place/place.log 2>&1 || (tail -20 build/place/place.log; exit 1)
+	$(PYTHON) scripts/vt_mix.py $@ > build/place/vt_mix.txt
+	openroad -no_splash -exit -python scripts/layout_image.py build/place/bpf_core.place.odb build/place/bpf_core.place.png
+
+# checks on the placed design
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py build/place/bpf_core.place.odb
+
+vt-mix: place
+	$(PYTHON) scripts/vt_mix.py build/synth/bpf_core.synth.v build/place/bpf_core.place.odb
