@@ -127,6 +127,8 @@ def implemented_opcodes():
 
 
 IMPLEMENTED = implemented_opcodes()
+ATOMIC_OPERATIONS = frozenset(isa.ATOMIC_NAMES.values())
+SWAP_WIDTHS = frozenset({16, 32, 64})
 
 
 def byte_swap(value, size):
@@ -225,8 +227,9 @@ class Core:
             self.invalidate_cache()
         if data & HALT:
             self.running = False
-        elif data & RUN:
+        elif data & RUN and not self.running:
             self.running = True
+            self.start_program()
         return OKAY
 
     def run(self):
@@ -265,8 +268,16 @@ class Core:
         """Rejection code for an upper half against its held lower half, 0 to accept."""
         # The helper number is in the upper half, so a helper or tail call can only be told
         # apart and refused here.
-        if lower & 0xFF == isa.CALL | isa.K | isa.JMP:
+        opcode = lower & 0xFF
+        if opcode == isa.CALL | isa.K | isa.JMP:
             return TAIL_CALL if upper == TAIL_CALL_HELPER else HELPER_CALL
+
+        # operation and width in the immediate
+        opclass = opcode & 0x07
+        if opcode & 0xE0 == isa.ATOMIC and opclass == isa.STX and upper not in ATOMIC_OPERATIONS:
+            return NOT_IMPLEMENTED
+        if opcode & 0xF0 == isa.END and opclass in (isa.ALU, isa.ALU64) and upper not in SWAP_WIDTHS:
+            return NOT_IMPLEMENTED
         return 0
 
     def write_program_half(self, address, data, strobe=0xF):
@@ -331,14 +342,59 @@ class Core:
 
     # packet run
 
-    def run_packet(self, packet, trace=None):
-        """Take one packet into the next slot and run the program on it; returns a Result."""
+    def start_program(self):
+        """Start from instruction 0 and commit the head, the instructions ahead of the first one
+        that needs a packet, before any packet arrives; INSNS counts them now.
+
+        The head runs on registers of its own, which take over at the next packet, so the
+        registers of the last run stay readable until then."""
+        finished = self.registers
+        self.registers = [0] * 11
+        self.registers[1] = CONTEXT_BASE
+        self.registers[10] = STACK_TOP
+        self.committed = 0
+        self.limit = self.insn_limit
+        self.head = []
+        pc = 0
+        while 0 <= pc < PROGRAM_SIZE and self.committed < self.limit and not self.needs_packet(pc):
+            try:
+                next_pc = self.execute(pc)
+            except Fault:
+                break
+            self.head.append(pc)
+            self.committed += 1
+            pc = next_pc
+        self.resume_pc = pc
+        self.head_registers, self.registers = self.registers, finished
+        self.counters['INSNS'] = (self.counters['INSNS'] + self.committed) & MASK64
+
+    def needs_packet(self, pc):
+        """Whether the instruction at pc waits for a packet: memory access, EXIT, or a fault."""
+        opcode = self.program[pc] & 0xFF
+        opclass = opcode & 0x07
+        if opclass in (isa.LDX, isa.ST, isa.STX) or opclass == isa.LD and opcode != isa.LD_IMM64:
+            return True
+        return opcode == isa.EXIT | isa.JMP
+
+    def head_length(self):
+        """Instructions of the head that the program waiting for its packet has committed."""
+        return self.committed if self.running else 0
+
+    def run_packet(self, packet, trace=None, halt=False):
+        """Take one packet into the next slot and run the program on it; returns a Result.
+
+        With halt, a HALT meets the program while it holds the slot, so it ends with its verdict
+        and does not start again."""
         if not self.running:
             raise RuntimeError('the core is halted; write RUN first')
+        head = self.committed
+        if trace is not None:
+            trace += [self.trace_line(pc) for pc in self.head]
         self.start_packet(bytes(packet[:SLOT_SIZE]))
         self.counters['PACKETS'] += 1
 
-        pc = 0
+        self.registers = self.head_registers
+        pc = self.resume_pc
         try:
             while True:
                 if not 0 <= pc < PROGRAM_SIZE:
@@ -346,8 +402,7 @@ class Core:
                 if self.committed >= self.limit:
                     raise Fault('other', f'instruction limit {self.limit} reached at pc {pc}')
                 if trace is not None:
-                    next_word = self.program[pc + 1] if pc + 1 < PROGRAM_SIZE else 0
-                    trace.append(f'{pc:4d}: {isa.disassemble_instruction(self.program[pc], next_word)}')
+                    trace.append(self.trace_line(pc))
                 next_pc = self.execute(pc)
                 self.committed += 1
                 if next_pc is None:
@@ -367,23 +422,30 @@ class Core:
         if cause == 'other':
             self.counters['OTHER_FAULTS'] += 1
         self.counters['MAP_MISSES'] += self.refills
-        self.counters['INSNS'] += self.committed
+        self.counters['INSNS'] += self.committed - head
         for name, value in self.counters.items():
             self.counters[name] = value & MASK64
-        return Result(verdict, cause, self.committed, self.refills)
+        result = Result(verdict, cause, self.committed, self.refills)
+
+        # next program start, ahead of the next packet
+        if halt:
+            self.running = False
+        else:
+            self.start_program()
+        return result
+
+    def trace_line(self, pc):
+        next_word = self.program[pc + 1] if pc + 1 < PROGRAM_SIZE else 0
+        return f'{pc:4d}: {isa.disassemble_instruction(self.program[pc], next_word)}'
 
     def start_packet(self, packet):
-        """Fill the next slot and set the per-packet state (window, limit, context, registers)."""
+        """Fill the next slot and set the per-packet state (window, limit, context)."""
         self.packet = packet
         self.slot = self.next_slot
         self.next_slot = (self.next_slot + 1) % SLOT_COUNT
         self.window = self.window_size(len(packet))
         self.limit = self.insn_limit
         self.context = self.build_context(packet, self.slot)
-        self.registers = [0] * 11
-        self.registers[1] = CONTEXT_BASE
-        self.registers[10] = STACK_TOP
-        self.committed = 0
         self.refills = 0
 
     def window_size(self, length):

@@ -120,6 +120,7 @@ ATOMIC_CASES = [
     ('atomic_xchg64', M, S, 0, S, M, 0),
     ('atomic_cmpxchg64', M, S, M, S, S, M),
     ('atomic_cmpxchg64', M, S, M + 1, M, S, M),
+    ('atomic_cmpxchg64', M, S, M ^ 1 << 40, M, S, M),
     ('atomic_add32', M, S, 0, 0x1111_2222_0000_0016, S, 0),
     ('atomic_add32', 0x0000_0001_ffff_ffff, 1, 0, 0x0000_0001_0000_0000, 1, 0),
     ('atomic_fetch_add32', M, S, 0, 0x1111_2222_0000_0016, 0xc, 0),
@@ -621,6 +622,26 @@ class ModelChecks:
                 self.assertEqual(core.write_program_half(address + 4, helper), (SLVERR, code))
                 self.assertEqual(core.read_register(address), (OKAY, 0))
 
+        # the atomic operation and the byte-swap width are checked in the upper half
+        immediates = [
+            (isa.ATOMIC | isa.DW | isa.STX, [0x02, 0x10, 0x11, 0x80, 0xe0, 0xf0, 0x101, 0x8000_0041, 0xffff_ffff]),
+            (isa.ATOMIC | isa.W | isa.STX, [0x20, 0x21, 0xb1, 0xe3, 0xf3, 0x1_0000]),
+            (isa.ATOMIC | isa.B | isa.STX, [0x30, 0xc1]),
+            (isa.ATOMIC | isa.H | isa.STX, [0x61]),
+            (isa.END | isa.TO_LE | isa.ALU, [0, 8, 15, 17, 0x110]),
+            (isa.END | isa.TO_BE | isa.ALU, [1, 24, 48, 128, 0x8000_0020]),
+            (isa.END | isa.ALU64, [31, 33, 63, 65, 0xffff_ffff]),
+        ]
+        for opcode, values in immediates:
+            lower = isa.encode(opcode, 2, 3, -8) & 0xffff_ffff
+            for imm in values:
+                with self.subTest(f'{opcode:#x} with {imm:#x}'):
+                    self.assertEqual(core.write_program_half(address, lower), (OKAY, 0))
+                    self.assertEqual(core.write_program_half(address + 4, imm), (SLVERR, model.NOT_IMPLEMENTED))
+                    self.assertEqual(core.read_register(model.LOAD_STATUS), (OKAY, model.NOT_IMPLEMENTED | 9 << 16))
+                    self.assertEqual(core.read_register(address), (OKAY, 0))
+                    self.assertEqual(core.read_register(address + 4), (OKAY, 0))
+
         # everything the assembler writes loads, and so do the second slot of lddw and small atomics
         accepted = self.assemble('\n'.join(isa.disassemble(self.assemble(ACCEPTED_SOURCE))))
         accepted += [isa.encode(isa.ATOMIC | isa.B | isa.STX, 10, 1, -8), 0]
@@ -685,6 +706,16 @@ class ModelChecks:
         self.assertEqual(core.write_program_half(upper, old >> 32), (SLVERR, model.NO_LOWER_HALF))
         self.assertEqual(stored(), new)
 
+        # a refused upper half leaves the lower half held, so a good one still commits
+        for word, bad in ((isa.encode(isa.ATOMIC | isa.DW | isa.STX, 10, 1, -8, isa.XCHG), 0xe0),
+                          (isa.encode(isa.END | isa.TO_BE | isa.ALU, 4, imm=32), 8)):
+            core.write_program_half(lower, word & 0xffff_ffff)
+            self.assertEqual(core.write_program_half(upper, bad), (SLVERR, model.NOT_IMPLEMENTED))
+            self.assertEqual(stored(), new)
+            self.assertEqual(core.write_program_half(upper, word >> 32), (OKAY, 0))
+            self.assertEqual(stored(), word)
+            new = word
+
     def test_loader_refuses_while_running(self):
         core = self.start_core('mov64 r0, 1\nexit')
         word = self.assemble('mov64 r0, 2')[0]
@@ -748,7 +779,8 @@ class ModelChecks:
         core.load_program(self.assemble('stb [r1+0], 1\nexit'))
         core.run()
         core.run_packet(FRAME)
-        wanted = {'PACKETS': 3, 'VERDICTS': 3, 'WINDOW_FAULTS': 1, 'OTHER_FAULTS': 1, 'MAP_MISSES': 1, 'INSNS': 3}
+        # The map program starts again after its verdict and commits its lddw before the halt.
+        wanted = {'PACKETS': 3, 'VERDICTS': 3, 'WINDOW_FAULTS': 1, 'OTHER_FAULTS': 1, 'MAP_MISSES': 1, 'INSNS': 4}
         for name, address in model.COUNTER_ADDRESSES.items():
             with self.subTest(name):
                 self.assertEqual(core.read_register(address), (OKAY, wanted[name]))
@@ -768,6 +800,23 @@ class ModelChecks:
         self.assertEqual(core.write_register(model.CTRL, model.CLEAR), OKAY)
         self.assertEqual([core.read_register(address)[1] for address in model.COUNTER_ADDRESSES.values()],
                          [0] * 6)
+
+        # the head commits at RUN and after each verdict, before its packet arrives
+        core.halt()
+        core.load_program(self.assemble('mov64 r0, 1\nadd64 r0, 2\nldxw r2, [r1+0]\nexit'))
+        core.run()
+        self.assertEqual(core.read_register(0x0048), (OKAY, 2))
+        self.assertEqual(core.run_packet(FRAME).insns_committed, 4)
+        self.assertEqual(core.read_register(0x0048), (OKAY, 6))
+        core.write_register(model.CTRL, model.CLEAR)
+        core.run_packet(FRAME)
+        self.assertEqual(core.read_register(0x0048), (OKAY, 4))
+        core.halt()
+        core.run()
+        self.assertEqual(core.read_register(0x0048), (OKAY, 6))
+        self.assertEqual(core.run_packet(FRAME, halt=True).verdict, 3)
+        self.assertEqual(core.read_register(0x0048), (OKAY, 8))
+        self.assertEqual(core.read_register(model.STATUS), (OKAY, 0x2))
 
 
 # one of each accepted form, for the loader check
@@ -1079,10 +1128,33 @@ class StackClearedPerPacket(Core):
 
 
 class RegistersKept(Core):
-    def start_packet(self, packet):
+    def start_program(self):
         kept = list(self.registers)
-        super().start_packet(packet)
-        self.registers[2:10] = kept[2:10]
+        super().start_program()
+        self.head_registers[2:10] = kept[2:10]
+
+
+class HeadCountedAtPacket(Core):
+    def start_program(self):
+        super().start_program()
+        self.counters['INSNS'] -= self.committed
+
+    def run_packet(self, packet, trace=None, halt=False):
+        self.counters['INSNS'] += self.committed
+        return super().run_packet(packet, trace, halt)
+
+
+class NoImmediateCheck(Core):
+    def check_upper_half(self, lower, upper):
+        if lower & 0xFF == isa.CALL | isa.JMP:
+            return super().check_upper_half(lower, upper)
+        return 0
+
+
+class RefusalDropsHeld(Core):
+    def reject(self, index, code):
+        self.held = None
+        return super().reject(index, code)
 
 
 class LiveHighWord(Core):
@@ -1149,6 +1221,8 @@ MUTANTS = [
     ({'core_class': WindowFaultAsOther}, ['test_window_faults']),
     ({'core_class': UpperHalfAlone}, ['test_loader_half_order']),
     ({'core_class': NoCallCheck}, ['test_loader_codes']),
+    ({'core_class': NoImmediateCheck}, ['test_loader_codes']),
+    ({'core_class': RefusalDropsHeld}, ['test_loader_half_order']),
     ({'core_class': TailCallAsHelper}, ['test_loader_codes']),
     ({'core_class': WholeRowWrite}, ['test_program_row_neighbour']),
     ({'core_class': LoaderIgnoresRun}, ['test_loader_refuses_while_running']),
@@ -1164,6 +1238,7 @@ MUTANTS = [
     ({'core_class': StackClearedPerPacket}, ['test_stack_persists_and_registers_start_at_zero']),
     ({'core_class': RegistersKept}, ['test_stack_persists_and_registers_start_at_zero']),
     ({'core_class': LiveHighWord}, ['test_counters']),
+    ({'core_class': HeadCountedAtPacket}, ['test_counters']),
     ({'core_class': RunBeatsHalt}, ['test_control_registers']),
     ({'assemble': staticmethod(swapped_registers)}, ['test_encoding_fields']),
     ({'assemble': staticmethod(late_jumps)}, ['test_labels']),

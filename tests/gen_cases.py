@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Write the testbench's scripts, programs, packets and map images into tests/cases."""
 
-import copy
 import random
 import struct
 import sys
@@ -11,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / 'model'))
 
 import bpf_isa as isa  # noqa: E402
-from bpf_model import (Core, Fault, CONTEXT_BASE, STACK_TOP, CTRL, STATUS, LOAD_STATUS, MAX_OFFSET, INSN_LIMIT, ID, ID_VALUE,  # noqa: E402
+from bpf_model import (Core, CTRL, STATUS, LOAD_STATUS, MAX_OFFSET, INSN_LIMIT, ID, ID_VALUE,  # noqa: E402
                        COUNTER_ADDRESSES, PROGRAM_BASE, RUN, HALT, CLEAR, INVALIDATE, OKAY, SLVERR,
                        MAP_BASE)
 
@@ -79,13 +78,6 @@ class Case:
         self.requests_counted = 0
         self.deferred = []
 
-        # Instructions ahead of the first one that needs a slot commit while the program waits for
-        # its packet, so INSNS runs ahead of the model's per-packet count by these.
-        self.head = 0
-        self.waiting_head = 0
-        self.insns_bias = 0
-        self.insns_snapshot = 0
-
     # script lines
 
     def op(self, code, a=0, b=0, c=0, d=0, e=0, comment=''):
@@ -101,37 +93,22 @@ class Case:
     # configuration port
 
     def write(self, address, data, strobe=0xF, order=0, response=None):
-        was_running = self.core.running
         expected = self.core.write_register(address, data, strobe)
-        if address == CTRL and expected == OKAY:
-            if data & CLEAR:
-                self.insns_bias = -self.waiting_head
-            if data & HALT and was_running:
-                self.insns_bias += self.waiting_head
-                self.waiting_head = 0
-            elif data & RUN and not data & HALT and not was_running:
-                self.head = head_count(self.core)
-                self.waiting_head = self.head
         if response is None:
             response = expected
         self.op(OP_WRITE, address, data, response, strobe, order, f'write {address:#06x}')
         if self.core.running:
             self.run_deferred()
+        return response
 
     def write_raw(self, address, data, response, strobe=0xF, order=0):
         """A write whose outcome the model does not follow (the model is updated by the caller)."""
         self.op(OP_WRITE, address, data, response, strobe, order, f'write {address:#06x}')
 
     def read(self, address, mask=0xFFFF_FFFF, response=None, data=None):
+        if address == COUNTER_ADDRESSES['INSNS']:
+            self.wait_for_head()
         model_response, model_data = self.core.read_register(address)
-        insns = COUNTER_ADDRESSES['INSNS']
-        if address == insns:
-            if self.waiting_head:
-                self.idle(8 * self.waiting_head + 40)
-            self.insns_snapshot = (self.core.counters['INSNS'] + self.insns_bias + self.waiting_head) & MASK64
-            model_data = self.insns_snapshot & 0xFFFF_FFFF
-        elif address == insns + 4:
-            model_data = self.insns_snapshot >> 32
         if response is None:
             response = model_response
         if data is None:
@@ -144,15 +121,18 @@ class Case:
     def run(self):
         self.control(RUN)
 
+    def wait_for_head(self):
+        """Time for the head of a waiting program to commit, so INSNS holds it."""
+        if self.core.head_length():
+            self.idle(8 * self.core.head_length() + 40)
+
     def halt_busy(self):
-        """HALT while a program holds its slot: it ends with its verdict and does not start again."""
+        """HALT while a program holds its slot, sent with halt=True: the model is halted already."""
+        assert not self.core.running
         self.op(OP_WRITE, CTRL, HALT, OKAY, 0xF, 0, 'halt with a packet in progress')
-        self.core.halt()
-        self.waiting_head = 0
 
     def halt(self):
-        if self.waiting_head:
-            self.idle(8 * self.waiting_head + 40)
+        self.wait_for_head()
         self.control(HALT)
         self.op(OP_STATUS_WAIT, 0x3, 0x2, 200, comment='halted')
 
@@ -196,7 +176,7 @@ class Case:
                 self.op(OP_MAP_REQ, line, comment='refill')
         self.refills_seen = len(log)
 
-    def send(self, packet, tag=0, empty_last=False):
+    def send(self, packet, tag=0, empty_last=False, halt=False):
         first = self.frame_beats(packet, empty_last)
         self.frames += 1
         if not self.core.running:
@@ -205,8 +185,7 @@ class Case:
             self.deferred.append((len(self.lines), packet, first, tag, empty_last))
             self.lines.append(None)
             return None
-        result = self.core.run_packet(packet)
-        self.waiting_head = self.head
+        result = self.core.run_packet(packet, halt=halt)
         self.map_requests()
         self.op(OP_SEND, first, len(packet), 1 if empty_last else 0, result.verdict, tag,
                 f'{len(packet)} bytes, {result.cause}')
@@ -265,9 +244,6 @@ class Case:
             self.core.reset_core()
             self.refills_seen = len(self.core.refill_log)
             self.deferred = []
-            self.waiting_head = 0
-            self.insns_bias = 0
-            self.insns_snapshot = 0
         if which & CFG:
             self.core.reset_config()
 
@@ -300,30 +276,6 @@ class Case:
             out.write(HEADER)
             for flag, address, data in self.map_image:
                 out.write(f'{flag:x}_{address:016x}_{int.from_bytes(data, "little"):064x}\n')
-
-
-def head_count(core):
-    """Instructions that a program commits from instruction 0 before one that needs a packet slot."""
-    model = copy.deepcopy(core)
-    model.registers = [0] * 11
-    model.registers[1] = CONTEXT_BASE
-    model.registers[10] = STACK_TOP
-    pc = 0
-    count = 0
-    while count < core.insn_limit and 0 <= pc < len(model.program):
-        word = model.program[pc]
-        opcode = word & 0xFF
-        opclass = opcode & 0x07
-        if opclass in (isa.LDX, isa.ST, isa.STX) or opclass == isa.LD and opcode != isa.LD_IMM64:
-            break
-        if opcode == isa.EXIT | isa.JMP:
-            break
-        try:
-            pc = model.execute(pc)
-        except Fault:
-            break
-        count += 1
-    return count
 
 
 def asm(text):
@@ -925,6 +877,46 @@ ATOMICS = """
 """
 
 
+# Two atomics of one kind on a stack word each; r0 folds the words, both sources and both old r0 values.
+ATOMIC_PAIR = """
+    lddw r2, {memory:#x}
+    stxdw [r10-8], r2
+    stxdw [r10-16], r2
+    lddw r3, {source:#x}
+    mov64 r4, r3
+    lddw r0, {first:#x}
+    {operation} [r10{first_offset}], r3
+    mov64 r5, r0
+    lddw r0, {second:#x}
+    {operation} [r10{second_offset}], r4
+    ldxdw r6, [r10-8]
+    ldxdw r7, [r10-16]
+    mul64 r0, 0x10001b3
+    xor64 r0, r3
+    mul64 r0, 0x10001b5
+    xor64 r0, r4
+    mul64 r0, 0x10001b7
+    xor64 r0, r5
+    mul64 r0, 0x10001b9
+    xor64 r0, r6
+    mul64 r0, 0x10001bb
+    xor64 r0, r7
+    exit
+"""
+
+# memory doubleword, source, and r0 upper halves: every half non-zero
+ATOMIC_WORDS = [
+    (0x5a5a_0f0f_8421_c3c3, 0xdead_beef_1357_9bdf, 0xffff_0000),
+    (0x0000_0001_ffff_ffff, 0x8000_0000_0000_0001, 0x1),
+    (0xffff_ffff_8000_0000, 0x7fff_ffff_8000_0000, 0x8000_0000),
+]
+
+
+def atomic_pair(operation, memory, source, first, second, offsets=('-8', '-12')):
+    return asm(ATOMIC_PAIR.format(operation=operation, memory=memory, source=source, first=first,
+                                  second=second, first_offset=offsets[0], second_offset=offsets[1]))
+
+
 def case_review():
     case = Case('review', 31)
     generator = case.random
@@ -951,6 +943,50 @@ def case_review():
     for _ in range(3):
         case.send(ether(bytes(50)))
     case.wait()
+
+    case.note('R12: 32-bit atomics with upper halves set, on the low and the high word')
+    for memory, source, r0_high in ATOMIC_WORDS:
+        low = memory & 0xFFFF_FFFF
+        high = memory >> 32
+        for name in isa.ATOMIC_NAMES:
+            case.halt()
+            case.setup(atomic_pair(f'atomic_{name}32', memory, source, r0_high << 32 | low ^ 0x10,
+                                   r0_high << 32 | high ^ 0x10))
+            case.send(ether(bytes(50)))
+            case.wait()
+
+    case.note('R12: CMPXCHG compares the low word of r0 (32-bit) or all of it (64-bit)')
+    for memory, source, r0_high in ATOMIC_WORDS:
+        low = memory & 0xFFFF_FFFF
+        high = memory >> 32
+        programs = [
+            atomic_pair('atomic_cmpxchg32', memory, source, r0_high << 32 | low, r0_high << 32 | high),
+            atomic_pair('atomic_cmpxchg32', memory, source, high << 32 | low ^ 1 << 31, low << 32 | high ^ 1),
+            atomic_pair('atomic_cmpxchg64', memory, source, memory ^ r0_high << 32, memory, ('-8', '-16')),
+            atomic_pair('atomic_cmpxchg64', memory, source, memory ^ 1 << 63, memory ^ 1 << 32, ('-8', '-16')),
+        ]
+        for program in programs:
+            case.halt()
+            case.setup(program)
+            case.send(ether(bytes(50)))
+            case.wait()
+
+    case.note('R12: byte and half-word atomics fault and leave the stack unchanged')
+    memory, source, _ = ATOMIC_WORDS[0]
+    small_atomics = [(size, operation) for size in (isa.H, isa.B) for operation in (isa.CMPXCHG, isa.XCHG, isa.ADD | isa.FETCH)]
+    for slot, (size, operation) in enumerate(small_atomics, 1):
+        atomic = isa.encode(isa.ATOMIC | size | isa.STX, 10, 3, -8 * slot, operation)
+        case.halt()
+        case.setup(asm(f'lddw r2, {memory ^ slot:#x}\nstxdw [r10-{8 * slot}], r2\nlddw r3, {source:#x}\n'
+                       f'mov64 r0, r2\n.word {atomic:#x}\nmov64 r0, 5\nexit'))
+        case.send(ether(bytes(50)))
+        case.wait()
+    case.halt()
+    case.setup(asm('mov64 r0, 0\n' + ''.join(f'ldxdw r2, [r10-{8 * slot}]\nmul64 r0, 0x10001b3\nxor64 r0, r2\n'
+                                             for slot in range(1, len(small_atomics) + 1)) + 'exit'))
+    case.send(ether(bytes(50)))
+    case.wait()
+    case.counters()
 
     case.note('R12: BPF-to-BPF call rejected with its code')
     case.halt()
@@ -1110,6 +1146,50 @@ def case_loader():
     case.write(target + 16, isa.LD_IMM64 | 2 << 12)
     case.read(LOAD_STATUS)
 
+    case.note('code 5 at the upper half: atomic operations and byte-swap widths beside good ones')
+    first = 760
+    case.load([isa.encode(isa.MOV | isa.K | isa.ALU64, index % 10, 0, 0, 0x7700 + index) for index in range(64)], first)
+    atomic_operations = sorted(isa.ATOMIC_NAMES.values())
+    upper_cases = [
+        (isa.ATOMIC | isa.DW | isa.STX, [0x02, 0x00, 0xE0, 0x01, 0xF0, 0x40, 0x101, 0x41, 0x11, 0x50, 0x8000_0051,
+                                         0x51, 0xFFFF_FFFF, 0xA0, 0xB1, 0xA1, 0x21, 0xE1, 0xE3, 0xF1]),
+        (isa.ATOMIC | isa.W | isa.STX, [0x10, 0xF1, 0xF3, 0xE1, 0x1_0001, 0xA1, 0x80, 0x00, 0xC1, 0x51, 0x61, 0x41]),
+        (isa.ATOMIC | isa.B | isa.STX, [0x30, 0x01]),
+        (isa.ATOMIC | isa.H | isa.STX, [0xD1, 0xA0]),
+        (isa.END | isa.TO_LE | isa.ALU, [0, 16, 8, 32, 17, 64, 0x110]),
+        (isa.END | isa.TO_BE | isa.ALU, [15, 64, 24, 16, 48, 32, 0x8000_0020]),
+        (isa.END | isa.ALU64, [128, 32, 63, 16, 65, 64, 0xFFFF_FFFF]),
+    ]
+    index = first
+    for opcode, immediates in upper_cases:
+        for imm in immediates:
+            address = PROGRAM_BASE + 8 * index
+            case.write(address, isa.encode(opcode, index % 11, 3 * index % 11, -8 * (index % 8 + 1)) & 0xFFFF_FFFF)
+            response = case.write(address + 4, imm)
+            case.read(LOAD_STATUS)
+
+            # The lower half stays held after a refused upper half, so a good one still commits.
+            if response != OKAY and index % 2:
+                good_imm = atomic_operations[index % 10] if opcode & 0x07 == isa.STX else (16, 32, 64)[index % 3]
+                case.write(address + 4, good_imm)
+                case.read(LOAD_STATUS)
+            index += 1
+
+    case.note('code 5 at the upper half, then another lower half or another upper half')
+    address = PROGRAM_BASE + 8 * index
+    case.write(address, (isa.END | isa.TO_BE | isa.ALU) | 2 << 8)
+    case.write(address + 4, 40)
+    case.write(address + 8, isa.ATOMIC | isa.DW | isa.STX | 0xA3 << 8 | 0xFFF8 << 16)
+    case.write(address + 4, 16)
+    case.read(LOAD_STATUS)
+    case.write(address + 12, 0xE0)
+    case.read(LOAD_STATUS)
+    case.write(address + 12, 0xE1)
+    case.read(LOAD_STATUS)
+    for row in range(first, index + 3):
+        case.read(PROGRAM_BASE + 8 * row)
+        case.read(PROGRAM_BASE + 8 * row + 4)
+
     case.note('strobes and writes while running')
     case.write(target, good & 0xFFFF_FFFF, strobe=0x3)
     case.write(target + 4, 0x55)
@@ -1192,7 +1272,7 @@ def case_map():
     case.write(MAX_OFFSET, 0x800)
     case.setup(program)
     case.traffic(map_delay=(400, 400))
-    case.send(ether(bytes(40)))
+    case.send(ether(bytes(40)), halt=True)
     case.idle(150)
     case.op(OP_READ, STATUS, 0x5, 0, 0x5, comment='refill outstanding')
     case.halt_busy()
