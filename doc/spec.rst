@@ -153,8 +153,16 @@ one of these:
 * an access fault (an address outside every space, a store or atomic outside
   the stack, a misaligned context or stack access);
 * the instruction limit: the committed instruction count of this packet
-  exceeds the limit register, taken at packet start;
-* a jump outside the program store (to an instruction number of 2,048 or more).
+  would exceed the limit register, taken at packet start (``LD_IMM64``
+  counts once, EXIT counts, and the faulting instruction is not committed,
+  so exactly the limit commits);
+* a taken jump outside the program store (to an instruction number below 0
+  or of 2,048 or more), at the jump itself, or running on past instruction
+  2,047, after it commits.
+
+A load with ``LD_IND`` forms its offset as the full 64-bit sum of the source
+and the sign-extended immediate, so a negative offset is a window fault. A map
+load that runs past the top of the map space is an access fault.
 
 A fault commits only while a slot is ready, like EXIT, so a fault before the
 first packet access waits for a packet and gives that packet verdict 0.
@@ -374,3 +382,119 @@ Full scan uses SDFH flops with QN only, so chains invert. Chains 0 to 6 hold
 synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with
 SE tied to ``scan_en``. The register file, the pipeline operand registers,
 the counters and the map refill buffer are gated.
+
+Instruction counter
+~~~~~~~~~~~~~~~~~~~
+
+The INSNS counter counts every committed instruction. That includes the head
+of a program that commits while it waits for its packet, so INSNS can move
+while no packet is present, and a program halted while it waits leaves its
+committed head counted.
+
+Benchmark filter
+----------------
+
+The throughput goal is counted on a 64-instruction header filter with eight
+packet loads (``tests/cases/workload.program.hex``, written with loads ahead
+of their uses). It reads data and data_end from the context, checks that 38
+bytes are present, loads the EtherType, IP version and flags, protocol,
+addresses and ports, and folds them into a 64-bit verdict. Its long path
+executes 58 instructions. The figure counts from the cycle in which the
+packet's last beat is accepted to the cycle in which ``verdict_valid`` rises.
+The schedule below is counted from the stage table and the fixed latencies.
+Only its end is measured: 48 cycles in the bench run ``test=workload`` against
+the goal of 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last beat accepted, slot marked ready
+     - 0 to 1
+   * - context loads of data, data_end and len issue back to back
+     - 1 to 3
+   * - data ready, the eight dependent packet loads issue one a cycle
+     - 4 to 11
+   * - last packet field on the aligner bus
+     - 14
+   * - commit buffer drains the 46 instructions behind the loads, renamed
+       at up to two a cycle as entries free
+     - 14 to 45
+   * - EXIT commits with a ready slot
+     - 47
+   * - ``verdict_valid``
+     - 48
+
+The dataflow alone would finish near cycle 27. The rest is the 12-entry commit
+buffer, which holds the instructions behind the waiting loads, so rename stalls
+until the loads commit. With 20 or 24 physical registers the figure is the same
+(48 on the bench), because the commit buffer binds before the free list.
+
+Size
+----
+
+The first synthesis counted cells by unit. With ``PHYS_REGS`` at 24 the flat
+netlist had 56,679 cells (6,178 of them buffers), and the hold repair of about
+2,200 macro inputs will add several thousand more. ``PHYS_REGS`` is therefore
+20, the lowest value allowed, which gives the cell count nearest the planned
+50,000 and costs no cycle on the benchmark. The count at 20 (placement run 02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``bpf_pipe`` (front end, rename, commit, issue, register file, ALUs)
+     - 41,581
+   * - ``bpf_memory`` (load/store pipe, stack, map cache, slots, verdict)
+     - 11,699
+   * - ``bpf_ctrl`` (core registers and counters)
+     - 3,069
+   * - ``bpf_cfg``, ``bpf_xfer_cfg``, ``bpf_xfer_core``
+     - 2,406
+   * - flat netlist, buffers included
+     - 55,991
+
+The planned size of 50,000 is exceeded by about 12% before hold repair. The
+register file, operand registers and commit buffer hold most of the 7,404
+flops, against the 6,000 that the plan assumed.
+
+Floorplan
+---------
+
+The macros take 11,284 um2. With the logic of the first synthesis (about
+7,060 um2 of cells, plus scan) the core at 56% utilization is about 184 um on
+a side. Until RTL freeze the floorplan script sizes a square core from the
+netlist; at freeze the outline is fixed.
+
+The macros are placed from the data flow. The packet slots stand in two
+columns on the west edge beside the ingress and verdict pins, even words with
+their pins facing the ingress channel and odd words facing the load/store
+pipe. The stack sits beside the odd words. The four map data banks and the tag
+macro form a row along the north edge under the map pins, in pairs whose pin
+edges face each other across a channel. The four program banks stand in two
+columns on the east edge with their pins facing the fetch channel between
+them. The register file, bypass and ALUs fill the centre. Every pin edge faces
+a channel of at least 10 um, with soft blockages at the channel mouths to keep
+room for hold buffers. Macros have a 2 um keep-out for rows.
+
+Power grid
+----------
+
+The cells take their supply from M1 and M2 rails on every row. M5 and M6
+straps on a 5.4 um pitch cross the core and the macros, whose M4 supply bars
+join the M5 straps. An M8 and M9 mesh on a 21.6 um pitch carries the block's
+supply pins on M9, and sparse M7 straps join it to M6, because the grid
+generator joins only neighbouring strap layers. The macros alone draw about
+15.6 mW, about 0.46 W/mm2 over a 184 um core, and the mesh is sized for the
+2% static drop per rail measured from the M9 pins.
+
+Clock trees
+-----------
+
+``clk_core`` and ``clk_cfg`` get separate trees. The macro clock pins hang on
+the register tree, and tree wires are estimated on M5. After the tree a delay
+at the ``clk_cfg`` root brings its mean latency to that of ``clk_core``, at
+the slow and the fast corner, so the crossings see no systematic skew.
