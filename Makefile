@@ -19,13 +19,13 @@ cases:
 
 # function checks on the sources
 ci-function:
-	$(SIGNOFF) run signoff/bpf_core.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/bpf_core.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
 
 # flow through global placement and the early sign-off run on the placed database
 early: place
-	$(SIGNOFF) run signoff/bpf_core.toml --early build/place/bpf_core.place.odb
+	$(SIGNOFF) run signoff/bpf_core.toml --early build/place/bpf_core.place.odb --out build/signoff/early
 
 ci: model-test ci-function early check-floorplan
 
