@@ -67,8 +67,9 @@ First review
        load hits a line from before the reset, and at power-up the hit is X.
      - 256 valid flops cleared by reset and by invalidate in one cycle. The
        macro holds the 34 tag bits.
-     - ``test=maps``: line changed in memory, core reset alone, load returns
-       the new value; four-state simulation after reset
+     - ``test=map``: line changed in memory, core reset alone, load returns
+       the new value. The four-state simulation after reset is not yet
+       written.
    * - R7
      - medium
      - A map load just behind a faulting packet load misses, the request
@@ -76,7 +77,7 @@ First review
        lands afterwards.
      - A refill is requested only for the oldest instruction. Invalidate
        completes only with no refill outstanding.
-     - ``test=maps``: window fault followed by a map miss, then invalidate
+     - ``test=map``: window fault followed by a map miss, then invalidate
        with a delayed response; no request for the squashed load
    * - R8
      - medium
@@ -84,13 +85,13 @@ First review
        the core halted and later packets got verdict 0.
      - Run, offset and limit are core registers, reset only by
        ``rst_core_n``.
-     - ``test=resets``: ``rst_cfg_n`` alone in mid-traffic
+     - ``test=reset_cfg``: ``rst_cfg_n`` alone in mid-traffic
    * - R9
      - medium
      - With ICG SE tied to ``scan_en`` held at 1, OpenSTA passes no edge,
        so the gated flops get no shift-path hold repair in the flow.
-     - The flow SDC leaves ``scan_en`` free. The ``shift`` sign-off SDC
-       leaves it free too, so the gated flops' scan paths are timed.
+     - The flow SDC leaves ``scan_en`` free, so shift-path hold is
+       repaired with the gated flops clocked.
      - ``signoff run`` in mode ``shift``, hold at FF, after the first routed
        pass
    * - R10
@@ -116,6 +117,10 @@ First review
      - ``test=review``: each stack atomic against the model; a pseudo call
        rejected with code 2
 
+The runs that cover R9, R10 and the hold part of R11 need the clock trees and
+routing, which have not been run yet. The floorplan check covers the channel
+widths of R11.
+
 Second review
 -------------
 
@@ -139,21 +144,25 @@ Second review
      - medium
      - The ``shift`` sign-off SDC held ``scan_en`` at 1, so the scan paths
        of clock-gated flops had no clock and no check.
-     - ``scan_en`` is left free in the ``shift`` sign-off SDC.
-     - ``signoff run`` in mode ``shift``
+     - None. Sign-off times the registers behind an ICG whose SE is held at
+       1, so the ``shift`` SDC keeps ``scan_en`` at 1, as the mode is
+       defined. The early sign-off run on placement run 02 finds no
+       unconstrained endpoint in mode ``shift``.
+     - ``signoff run --early`` on the placed database (CI); hold with
+       parasitics waits for the first routed pass
    * - S3
      - medium
      - Halting a core whose program waits for a packet either left its head
        in the pipeline or never completed.
      - A program without a slot is discarded at halt. Run refetches from
        instruction 0.
-     - ``test=control``: halt while waiting, load another program, run
+     - ``test=review``: halt while waiting, load another program, run
    * - S4
      - medium
      - An unaligned map load across a 32-byte line was checked against one
        tag only.
      - A crossing load checks both tags and refills each missing line.
-     - ``test=maps``: 8 bytes at line offset 28 with the second line
+     - ``test=map``: 8 bytes at line offset 28 with the second line
        invalid and with a foreign tag
    * - S5
      - medium
@@ -161,4 +170,4 @@ Second review
        working copies disagree.
      - Run, offset and limit live in the core. Reads return the core's
        values, and accesses during core reset get SLVERR.
-     - ``test=resets``: write during core reset, read back after it
+     - ``test=reset_core``: accesses during core reset get SLVERR, registers read the core's values after it

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a folder with its record, layout picture
+and cell count by unit. Figures are at the slow corner with the flow
+constraints, before clock tree synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - core area (um2)
+   * - place-01
+     - working tree before 681c507, PHYS_REGS 24
+     - global and detailed placement
+     - -957
+     - -3,178
+     - not run
+     - not run
+     - not run
+     - 56,679
+     - 34,066
+   * - place-02
+     - 681c507 with bpf_slots.sv of 8c902ea
+     - global and detailed placement
+     - -597
+     - -1,074
+     - not run
+     - not run
+     - not run
+     - 55,991
+     - 33,768
