@@ -304,8 +304,10 @@ SLVERR, changes nothing and records its code in LOAD_STATUS. A helper call
 (CALL with source 0) can only be told from a tail call by its immediate, so
 its lower half is held, and its upper half is then refused with code 4 or 1.
 The upper half is also checked where the immediate selects the operation (the
-atomic operation and the byte-swap width); a bad one gets code 5. Byte and
-half-word atomics load, and fault when they run. An accepted
+atomic operation and the byte-swap width); a bad one gets code 5. An upper
+half refused with code 1, 4 or 5 keeps the held lower half, so a corrected
+upper half can still commit it. Byte and half-word atomics load, and fault
+when they run. An accepted
 lower half is held with its instruction number. The next write to the upper
 half of the same instruction commits both halves to the program store with
 OKAY. An upper half with no held lower half of the same instruction gets

@@ -22,7 +22,7 @@ build/platform/platform.tcl: flow/platform.py
 
 # stamps
 build/synth/inputs.sha: FORCE build/platform/platform.tcl
-	$(STAMP) $@ flow/synth.tcl flow/cells/clock_gate.v flow/cells/clock_gate_map.v scripts/cell_count.py \
+	$(STAMP) $@ flow/synth.tcl flow/abc.script flow/cells/clock_gate.v flow/cells/clock_gate_map.v scripts/cell_count.py \
 	  build/platform/platform.tcl $(RTL_FILES) --var PHYS_REGS=$(PHYS_REGS) --var RTL_FILES="$(RTL_FILES)"
 
 build/scan/inputs.sha: FORCE build/synth/bpf_core.synth.v

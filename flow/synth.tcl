@@ -63,8 +63,10 @@ proc map_cells {} {
   dfflibmap -liberty $seq_lvt {*}$dont_use_args
   opt_clean -purge
 
-  # logic for delay at the clock period
-  abc -D $period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+  # Logic for delay. The stock script's area passes (fraig, scorr, dc2, dretime) fold the Kogge-Stone adders back
+  # into carry chains, so flow/abc.script maps with choices only. The 800 ps target leaves the rest of the period
+  # for clock-to-output, setup, wires and the bypass muxes.
+  abc -script flow/abc.script -constr $constraints {*}$liberty_args {*}$dont_use_args
   opt_clean -purge
 
   # constants, port feedthroughs
