@@ -30,6 +30,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
+
+# setup repair at the slow corner by sizing, Vt swap and buffering, then legal rows again
+repair_timing -setup -repair_tns 50 -max_utilization 70
+detailed_placement
 check_placement -verbose
 
 # timing at the slow corner with the flow constraints

@@ -110,6 +110,8 @@ module bpf_lsu
   // X: address and checks
   logic [63:0]             x_offset;
   logic [MAP_TAG_W+13:0]   x_low_sum;
+  logic [63:MAP_TAG_W+13]  x_upper_sum;
+  logic [63:MAP_TAG_W+13]  x_upper_carry;
   logic [MAP_TAG_W+12:0]   x_address;
   logic [3:0]              x_bytes;
   logic [5:0]              x_line_end;
@@ -126,10 +128,11 @@ module bpf_lsu
   logic                    m1_serial;
   kind_t                   m1_kind;
   logic                    m1_atomic_op_ok;
-  logic [63:MAP_TAG_W+13]  m1_base_upper;
+  logic                    m1_zero_nocarry;
+  logic                    m1_zero_carry;
+  logic                    m1_map_nocarry;
+  logic                    m1_map_carry;
   logic                    m1_carry;
-  logic                    m1_offset_sign;
-  logic [63:MAP_TAG_W+13]  m1_upper;
   logic [1:0]              m1_size;
   logic                    m1_sign;
   logic                    m1_swap;
@@ -141,7 +144,7 @@ module bpf_lsu
   logic                    m1_probe_ok;
   step_t                   m1_step;
   logic [3:0]              m1_atomic_op;
-  logic [63:0]             m1_address;
+  logic [MAP_TAG_W+12:0]   m1_address;
   logic [3:0]              m1_bytes;
   logic [2:0]              m1_low_mask;
   logic                    m1_aligned;
@@ -209,6 +212,10 @@ module bpf_lsu
   // the carry, because they only feed the space decode there.
   assign x_low_sum = {1'b0, lsu_base_x[MAP_TAG_W+12:0]} + {1'b0, x_offset[MAP_TAG_W+12:0]};
   assign x_address = x_low_sum[MAP_TAG_W+12:0];
+
+  // The upper bits are formed for both values of the low carry, so M1 only picks one of the space flags.
+  assign x_upper_sum = lsu_base_x[63:MAP_TAG_W+13] + {(64 - MAP_TAG_W - 13){x_offset[63]}};
+  assign x_upper_carry = x_upper_sum + 1'b1;
 
   // size and line crossing
   assign x_bytes = 4'd1 << x_size;
@@ -302,9 +309,11 @@ module bpf_lsu
       m1_serial <= lsu_serial_x;
       m1_kind <= x_kind;
       m1_atomic_op_ok <= x_atomic_op_ok;
-      m1_base_upper <= lsu_base_x[63:MAP_TAG_W+13];
       m1_carry <= x_low_sum[MAP_TAG_W+13];
-      m1_offset_sign <= x_offset[63];
+      m1_zero_nocarry <= x_upper_sum == '0;
+      m1_zero_carry <= x_upper_carry == '0;
+      m1_map_nocarry <= x_upper_sum == MAP_SPACE_TAG;
+      m1_map_carry <= x_upper_carry == MAP_SPACE_TAG;
       m1_size <= x_size;
       m1_sign <= x_memory_load && x_mode == 3'd4;
       m1_swap <= x_packet_load;
@@ -350,19 +359,18 @@ module bpf_lsu
   end
 
   // M1: space and checks
-  assign m1_upper = m1_base_upper + {(64 - MAP_TAG_W - 13){m1_offset_sign}} + (64 - MAP_TAG_W - 13)'(m1_carry);
-  assign m1_address = {m1_upper, m1_line, m1_word, m1_byte};
+  assign m1_address = {m1_line, m1_word, m1_byte};
   assign m1_bytes = 4'd1 << m1_size;
   assign m1_low_mask = {m1_size == 2'd3, m1_size[1], m1_size != 2'd0};
   assign m1_aligned = (m1_byte & m1_low_mask) == 3'd0;
   assign m1_packet_end = {1'b0, m1_address[10:0]} + 12'(m1_bytes);
   assign m1_in_window = m1_packet_end <= window;
-  assign m1_upper_zero = m1_address[63:18] == '0;
+  assign m1_upper_zero = (m1_carry ? m1_zero_carry : m1_zero_nocarry) && m1_address[MAP_TAG_W+12:18] == '0;
   assign m1_context = m1_upper_zero && m1_address[17:8] == 10'h010 && m1_address[7:6] != 2'b11;
   assign m1_packet_offset = m1_upper_zero && m1_address[17:11] == 7'h00;
   assign m1_packet = m1_upper_zero && m1_address[17:11] == 7'h20;
   assign m1_stack = m1_upper_zero && m1_address[17:9] == 9'h100;
-  assign m1_map = m1_upper == MAP_SPACE_TAG;
+  assign m1_map = m1_carry ? m1_map_carry : m1_map_nocarry;
   assign m1_map_top = (&m1_line) && m1_cross;
 
   always_comb begin
