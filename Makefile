@@ -52,7 +52,7 @@ xcheck:
 xcheck-bad:
 	$(PYTHON) scripts/xcheck.py --out $(XCHECK_OUT)/x_flop --inject tests/cases/xcheck_x_flop.sv
 
-ci: model-test ci-function early check-floorplan
+ci: model-test ci-function early check-floorplan scan-sim
 
 clean:
 	rm -rf build/*

@@ -38,3 +38,23 @@ constraints, before clock tree synthesis.
      - not run
      - 55,991
      - 33,768
+   * - place-03
+     - 523a5bb
+     - global and detailed placement
+     - -264
+     - -237
+     - not run
+     - not run
+     - not run
+     - 58,337
+     - 33,768
+   * - place-04
+     - 2233a96
+     - placement with setup repair
+     - -9.4
+     - -0.36
+     - not run
+     - not run
+     - not run
+     - 58,395
+     - 33,768
