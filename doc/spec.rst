@@ -438,7 +438,8 @@ The first synthesis counted cells by unit. With ``PHYS_REGS`` at 24 the flat
 netlist had 56,679 cells (6,178 of them buffers), and the hold repair of about
 2,200 macro inputs will add several thousand more. ``PHYS_REGS`` is therefore
 20, the lowest value allowed, which gives the cell count nearest the planned
-50,000 and costs no cycle on the benchmark. The count at 20 (placement run 02):
+50,000 and costs no cycle on the benchmark. The count at 20 with the
+delay-driven mapping of placement run 04:
 
 .. list-table::
    :header-rows: 1
@@ -447,19 +448,25 @@ netlist had 56,679 cells (6,178 of them buffers), and the hold repair of about
      - cells
      - flops
    * - ``bpf_pipe`` (front end, rename, commit, issue, register file, ALUs)
-     - 41,581
+     - 44,327
+     - 4,621
    * - ``bpf_memory`` (load/store pipe, stack, map cache, slots, verdict)
-     - 11,699
+     - 12,203
+     - 1,717
    * - ``bpf_ctrl`` (core registers and counters)
-     - 3,069
+     - 3,214
+     - 644
    * - ``bpf_cfg``, ``bpf_xfer_cfg``, ``bpf_xfer_core``
-     - 2,406
+     - 2,512
+     - 412
    * - flat netlist, buffers included
-     - 55,991
+     - 58,395
+     - 7,390
 
-The planned size of 50,000 is exceeded by about 12% before hold repair. The
-register file, operand registers and commit buffer hold most of the 7,404
-flops, against the 6,000 that the plan assumed.
+The planned size of 50,000 is exceeded by about 17% before hold repair. The
+register file, operand registers and commit buffer hold most of the flops,
+against the 6,000 that the plan assumed. Mapping for delay added about 2,400
+cells over the first area-leaning mapping.
 
 Floorplan
 ---------
