@@ -59,5 +59,8 @@ close $report
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps at the slow corner (%.1f and %.1f with scan_en at 0)" \
   $wns $tns $func_wns $func_tns]
 
+# buffers and sized cells from repair join the supplies by the rules that the grid stage stored
+global_connect
+
 write_db build/place/bpf_core.place.odb
 write_verilog build/place/bpf_core.place.v

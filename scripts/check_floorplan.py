@@ -176,6 +176,13 @@ def check(block, errors, notes):
         if not SUPPLY_LAYERS <= layers:
             errors.append(f"{net.getName()}: no mesh on {sorted(SUPPLY_LAYERS - layers)}")
 
+    # every supply pin of every instance on a supply net
+    unconnected = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in block.getInsts()
+                   for iterm in inst.getITerms()
+                   if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+    if unconnected:
+        errors.append(f"{len(unconnected)} supply pins on no net, such as {unconnected[0]}")
+
     # scan chains from scan_in[i] to scan_out[i]
     flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
     plain = [inst.getName() for inst in cells if inst.getMaster().getName().startswith("DFF")]

@@ -59,3 +59,14 @@ The layout picture shows the fetch logic in the centre rather than in the
 channel between the program store columns, which stays almost empty. That
 channel will take the hold buffers of the program store inputs. Hold, the fast
 corner, the clock trees, routing and IR drop were not run.
+
+The floorplan check gained a test that every supply pin of every instance is on
+a net. It failed on this run's database, which the earlier checks had passed::
+
+    FAIL: 16078 supply pins on no net, such as place15882/VDD
+    check_floorplan: FAIL (1 errors)
+
+The buffers and resized cells that placement adds were never connected to the
+supplies. ``flow/place.tcl`` now ends with ``global_connect``, which applies the
+rules that the grid stage stored. The same command on this run's database
+makes the check pass.
