@@ -6,7 +6,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 
 export RTL_FILES
 
-.PHONY: platform synth scan floorplan pdn place check-floorplan vt-mix FORCE
+.PHONY: platform synth scan floorplan pdn place cts grt route final check-floorplan vt-mix FORCE
 
 platform: build/platform/platform.tcl
 synth: build/synth/bpf_core.synth.v
@@ -14,6 +14,10 @@ scan: build/scan/bpf_core.scan.odb
 floorplan: build/floorplan/bpf_core.floorplan.odb
 pdn: build/pdn/bpf_core.pdn.odb
 place: build/place/bpf_core.place.odb
+cts: build/cts/bpf_core.cts.odb
+grt: build/grt/bpf_core.grt.odb
+route: build/route/bpf_core.route.odb
+final: build/final/bpf_core.odb
 
 FORCE:
 
@@ -38,6 +42,20 @@ build/place/inputs.sha: FORCE build/pdn/bpf_core.pdn.odb
 	$(STAMP) $@ flow/setup.tcl flow/place.tcl flow/pins.tcl flow/stitch.tcl constraints/bpf_core.func.sdc \
 	  constraints/bpf_core.flow.sdc build/pdn/bpf_core.pdn.odb --var NUM_THREADS=$(NUM_THREADS)
 
+build/cts/inputs.sha: FORCE build/place/bpf_core.place.odb
+	$(STAMP) $@ flow/corners.tcl flow/cts.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
+	  build/place/bpf_core.place.odb --var NUM_THREADS=$(NUM_THREADS)
+
+build/grt/inputs.sha: FORCE build/cts/bpf_core.cts.odb
+	$(STAMP) $@ flow/corners.tcl flow/grt.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
+	  build/cts/bpf_core.cts.odb --var NUM_THREADS=$(NUM_THREADS)
+
+build/route/inputs.sha: FORCE build/grt/bpf_core.grt.odb
+	$(STAMP) $@ flow/corners.tcl flow/route.tcl build/grt/bpf_core.grt.odb --var NUM_THREADS=$(NUM_THREADS)
+
+build/final/inputs.sha: FORCE build/route/bpf_core.route.odb
+	$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/stream.py build/route/bpf_core.route.odb
+
 # stages
 build/synth/bpf_core.synth.v: build/synth/inputs.sha
 	$(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
@@ -57,6 +75,19 @@ build/place/bpf_core.place.odb: build/place/inputs.sha
 	$(OPENROAD) flow/place.tcl > build/place/place.log 2>&1 || (tail -20 build/place/place.log; exit 1)
 	$(PYTHON) scripts/vt_mix.py $@ > build/place/vt_mix.txt
 	openroad -no_splash -exit -python scripts/layout_image.py build/place/bpf_core.place.odb build/place/bpf_core.place.png
+
+build/cts/bpf_core.cts.odb: build/cts/inputs.sha
+	$(OPENROAD) flow/cts.tcl > build/cts/cts.log 2>&1 || (tail -20 build/cts/cts.log; exit 1)
+
+build/grt/bpf_core.grt.odb: build/grt/inputs.sha
+	$(OPENROAD) flow/grt.tcl > build/grt/grt.log 2>&1 || (tail -20 build/grt/grt.log; exit 1)
+
+build/route/bpf_core.route.odb: build/route/inputs.sha
+	$(OPENROAD) flow/route.tcl > build/route/route.log 2>&1 || (tail -20 build/route/route.log; exit 1)
+
+build/final/bpf_core.odb: build/final/inputs.sha
+	$(OPENROAD) flow/final.tcl > build/final/final.log 2>&1 || (tail -20 build/final/final.log; exit 1)
+	openroad -no_splash -exit -python scripts/layout_image.py build/final/bpf_core.odb build/final/bpf_core.png
 
 # checks on the placed design
 check-floorplan: place

@@ -1,0 +1,14 @@
+# Detailed routing and fill
+source flow/corners.tcl
+read_db build/grt/bpf_core.grt.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+file mkdir build/route
+detailed_route -output_drc build/route/drc.rpt -verbose 1
+
+# Plain fill only: decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+write_db build/route/bpf_core.route.odb
