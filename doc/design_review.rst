@@ -100,7 +100,8 @@ First review
        and ``clk_cfg`` on every crossing and about 1,000 hold buffers.
      - A delay at the ``clk_cfg`` root after the tree brings its mean
        latency to the core tree's, at both corners.
-     - Clock latency report after the tree, both corners
+     - Clock latency report after the tree, both corners (clock tree run
+       01: within 5.3 ps at SS and 10.2 ps at FF)
    * - R11
      - low
      - 2,186 macro input pins each need about 50 ps of hold, which adds
@@ -117,8 +118,9 @@ First review
      - ``test=review``: each stack atomic against the model; a pseudo call
        rejected with code 2
 
-The runs that cover R9, R10 and the hold part of R11 need the clock trees and
-routing, which have not been run yet. The floorplan check covers the channel
+The runs that cover R9 and the hold part of R11 need routing and extraction,
+which have not been run yet. Clock tree run 01 covers R10 before routing and
+inserted 10,346 hold buffers, more than the 4,000 to 10,000 that R11 expected. The floorplan check covers the channel
 widths of R11.
 
 Second review

@@ -58,3 +58,13 @@ constraints, before clock tree synthesis.
      - not run
      - 58,395
      - 33,768
+   * - cts-01
+     - ba32941
+     - clock trees, repair at SS and FF, global route
+     - -37.0
+     - not recorded
+     - +17.2 at FF
+     - 0
+     - not run
+     - 72,917
+     - 33,768

@@ -10,8 +10,10 @@ direct-mapped map cache sit in 18 SRAM macros. The block is built flat on
 ASAP7 without SLVT cells at 830.08 MHz.
 
 The design is **not signed off**. It has reached a trial placement, with setup
-slack of -9.4 ps at the slow corner against the 1,204.7 ps period. Clock trees,
-routing and sign-off have not been run.
+slack of -9.4 ps at the slow corner against the 1,204.7 ps period, and one run
+through clock trees and global routing (-37 ps at SS, +17 ps hold at FF, no
+overflow, 72,917 cells with 10,346 hold buffers). Detailed routing, the GDS
+and sign-off have not been run.
 
 ![Placement run 04](runs/place-04/layout.png)
 
@@ -38,7 +40,9 @@ Bench figures come from commit 2233a96 (bench runs `test=workload` and
 | SLVT instances | none at any stage | 0 after synthesis and placement (28% LVT, 72% RVT placed) | met so far |
 | signal layers | M1 to M7, supply on M8 and M9 | set in the flow; supply also on sparse M7 straps | not routed |
 | scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_cfg` | 1,012 to 1,017 flops on chains 0 to 6, 288 on chain 7; shift simulation passes | met |
-| hold at FF, scan shift timing at 100 MHz, static IR drop 2% | | not run | open |
+| clock latency, `clk_cfg` against `clk_core` | matched at SS and FF | within 5.3 ps at SS, 10.2 ps at FF after the tree (cts-01) | met before routing |
+| hold at FF | no negative slack | +17.2 ps after global route, estimated wires (cts-01) | not signed off |
+| scan shift timing at 100 MHz, static IR drop 2% | | not run | open |
 | four-state outputs after reset | no X on control outputs | check does not run (Icarus rejects the RTL) | open |
 | testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs pass; coverage passes | met |
 | mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 85% (17 of 20) | missed |
@@ -82,5 +86,5 @@ placement; each stage is redone only when its inputs change. Make `build/` a
 link to a folder outside the checkout first if you want to keep results
 between clones. `NUM_THREADS` pins the thread count (default 4).
 
-Clock tree synthesis, routing, the final views and `make signoff` do not exist
-yet.
+`make cts grt route final` continue the flow; only `cts` and `grt` have run
+so far (`runs/cts-01`). `make signoff` does not exist yet.
