@@ -113,7 +113,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "RFC 9669, BPF Instruction Set Architecture"
+      "BPF Instruction Set Architecture"
     ]
   }
 }

@@ -30,13 +30,13 @@ Instruction set
 ---------------
 
 The core executes the instruction set of *BPF Instruction Set Architecture*
-(RFC 9669), with the conformance groups and exceptions below. Section
-numbers refer to that document.
+with the conformance groups and exceptions below. Section numbers refer to
+that document.
 
 .. list-table::
    :header-rows: 1
 
-   * - group (RFC 9669 section 2.4)
+   * - conformance group (section 2.4)
      - implemented
    * - base32, base64
      - all instructions, except CALL, which the loader rejects
@@ -50,7 +50,7 @@ numbers refer to that document.
    * - callx, BPF-to-BPF calls, helpers, tail calls
      - rejected by the loader
 
-Arithmetic follows RFC 9669 section 4.1 exactly. Division by zero gives 0.
+Arithmetic follows section 4.1 of *BPF Instruction Set Architecture* exactly. Division by zero gives 0.
 Modulo by zero leaves the destination unchanged (64-bit) or its low 32 bits
 zero-extended (32-bit). Signed division of the most negative value by -1
 gives the most negative value, and the signed modulo gives 0. Shift counts are
@@ -208,7 +208,7 @@ macro and takes any younger bytes from the store buffer (store forwarding).
 
 Atomics execute when they are the oldest instruction, as a read, modify and
 write of one stack word. With FETCH, XCHG and CMPXCHG the old value goes to
-the source register (CMPXCHG: to r0), as RFC 9669 section 5.3 gives.
+the source register (CMPXCHG: to r0), as section 5.3 of *BPF Instruction Set Architecture* gives.
 
 Pipeline
 --------

@@ -1,4 +1,4 @@
-// Single-cycle ALU for every RFC 9669 ALU operation except multiply, divide and modulo.
+// Single-cycle ALU for every eBPF ALU operation except multiply, divide and modulo.
 // The result select arrives one-hot from issue so the output mux stays two levels deep, and
 // 32-bit operations clear the upper half at the very end. NEG reaches us as 0 - b.
 module bpf_alu
