@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 export NUM_THREADS PHYS_REGS
 
-.PHONY: all model-test cases bench-signoff ci-function ci-flow ci early signoff clean \
+.PHONY: all model-test cases ci-function ci early signoff own-checks clean \
   scan-sim scan-sim-bad scan-sim-bad-si xcheck xcheck-bad
 
 all: place
@@ -28,6 +28,16 @@ include flow/flow.mk
 early: place
 	$(SIGNOFF) run signoff/bpf_core.toml --early build/place/bpf_core.place.odb --out build/signoff/early
 
+# the whole sign-off run, every check in both modes at both corners, on the final views
+signoff: final
+	$(SIGNOFF) run signoff/bpf_core.toml
+
+# the project's own checks on the final views: X check and shift simulation of the final netlist, layout checks
+own-checks: final
+	$(MAKE) xcheck XCHECK_NETLIST=build/final/bpf_core.v XCHECK_OUT=build/xcheck/final
+	$(MAKE) scan-sim SCAN_NETLIST=build/final/bpf_core.v SCAN_SIM_OUT=build/scan_sim/final
+	$(MAKE) -k check-layout
+
 # scan shift simulation of the placed netlist; the -bad targets run it on broken copies and must fail
 SCAN_NETLIST ?= build/place/bpf_core.place.v
 SCAN_SIM_OUT ?= build/scan_sim
@@ -43,16 +53,66 @@ scan-sim-bad-si: place
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_NETLIST) --out $(SCAN_SIM_OUT)/si_reconnected \
 	  --edit tests/cases/scan_si_reconnected.json
 
-# four-state X check of the RTL outputs after reset; xcheck-bad holds one flop at X and must fail
+# four-state X check of the gate-level outputs after reset; xcheck-bad holds one flop at X and must fail
+XCHECK_NETLIST ?= build/synth/bpf_core.synth.v
 XCHECK_OUT ?= build/xcheck
 
-xcheck:
-	$(PYTHON) scripts/xcheck.py --out $(XCHECK_OUT)
+xcheck: synth
+	$(PYTHON) scripts/xcheck.py $(XCHECK_NETLIST) --out $(XCHECK_OUT)
 
-xcheck-bad:
-	$(PYTHON) scripts/xcheck.py --out $(XCHECK_OUT)/x_flop --inject tests/cases/xcheck_x_flop.sv
+xcheck-bad: synth
+	$(PYTHON) scripts/xcheck.py $(XCHECK_NETLIST) --out $(XCHECK_OUT)/x_flop --inject tests/cases/xcheck_x_flop.sv
 
-ci: model-test ci-function early check-floorplan scan-sim
+# layout checks on the final views; the -bad targets run them on damaged copies and must fail
+LAYOUT_DB ?= build/final/bpf_core.odb
+LAYOUT_SPEF ?= build/final/bpf_core.spef
+LAYOUT_GDS ?= build/final/bpf_core.gds
+LAYOUT_OUT ?= build/layout_checks
+
+.PHONY: check-layout check-outline check-outline-bad check-port-registers check-port-registers-bad \
+  clock-report check-clocks check-clocks-bad vt-mix-bad
+
+check-layout: check-outline check-port-registers check-clocks vt-mix
+
+check-outline: final
+	$(PYTHON) scripts/check_layout.py outline $(LAYOUT_DB) --out $(LAYOUT_OUT)/outline.txt
+
+check-outline-bad: final
+	$(PYTHON) scripts/check_layout.py damage tall-core $(LAYOUT_DB) $(LAYOUT_OUT)/bad/tall_core.odb
+	$(PYTHON) scripts/check_layout.py outline $(LAYOUT_OUT)/bad/tall_core.odb
+
+check-port-registers: final
+	$(PYTHON) scripts/check_layout.py ports $(LAYOUT_DB) --out $(LAYOUT_OUT)/port_registers.txt \
+	  --list $(LAYOUT_OUT)/port_registers.list
+
+check-port-registers-bad: final
+	$(PYTHON) scripts/check_layout.py damage far-register $(LAYOUT_DB) $(LAYOUT_OUT)/bad/far_register.odb
+	$(PYTHON) scripts/check_layout.py ports $(LAYOUT_OUT)/bad/far_register.odb
+
+# Without a SPEF (LAYOUT_SPEF=) the parasitics are estimated from the global routes in the database.
+clock-report: final
+	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/clocks.txt
+	CLOCK_DB=$(LAYOUT_DB) CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_REPORT=$(LAYOUT_OUT)/clocks.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LAYOUT_OUT)/clock_report.log 2>&1 \
+	  || (tail -20 $(LAYOUT_OUT)/clock_report.log; exit 1)
+
+check-clocks: clock-report
+	$(PYTHON) scripts/check_layout.py clocks $(LAYOUT_OUT)/clocks.txt --out $(LAYOUT_OUT)/clocks_check.txt
+
+check-clocks-bad: final
+	mkdir -p $(LAYOUT_OUT)/bad && rm -f $(LAYOUT_OUT)/bad/clocks.txt
+	CLOCK_DB=$(LAYOUT_DB) CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_REPORT=$(LAYOUT_OUT)/bad/clocks.txt \
+	  CLOCK_EXTRA_SDC=tests/cases/clock_latency_bad.sdc \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LAYOUT_OUT)/bad/clock_report.log 2>&1 \
+	  || (tail -20 $(LAYOUT_OUT)/bad/clock_report.log; exit 1)
+	$(PYTHON) scripts/check_layout.py clocks $(LAYOUT_OUT)/bad/clocks.txt
+
+vt-mix-bad: final
+	$(PYTHON) scripts/check_layout.py damage slvt-gds $(LAYOUT_GDS) $(LAYOUT_OUT)/bad/slvt.gds
+	$(PYTHON) scripts/vt_mix.py $(filter-out %.gds,$(VT_MIX_VIEWS)) $(LAYOUT_OUT)/bad/slvt.gds \
+	  --out $(LAYOUT_OUT)/bad/vt_mix.txt
+
+ci: model-test ci-function early check-floorplan scan-sim xcheck
 
 clean:
 	rm -rf build/*

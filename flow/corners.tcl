@@ -17,3 +17,11 @@ foreach corner {slow fast} {
 
 # cells that no stage may add, as in the single-corner setup
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFL* SDFL* DHL* DLL* ICG*DC_ASAP7* *_SL}
+
+# Hold repair alone may use the delay cells that *xp* bars: in cts run 01, 4,227 of 10,346 BUFx2 hold buffers
+# sat in front of scan inputs, mostly two in a row. HB4xp67 has the largest delay at the fast corner, so each
+# such input needs one cell. Setup repair keeps them barred, since they are slow at the slow corner.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# Hold margin for repair at the tree and at global route, ps, on top of the constraints' hold uncertainty. Detailed
+# routing moves fast-corner hold by a few ps; the last misses go to the routed ECO stage.
+set hold_margin 10

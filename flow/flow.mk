@@ -6,7 +6,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 
 export RTL_FILES
 
-.PHONY: platform synth scan floorplan pdn place cts grt route final check-floorplan vt-mix FORCE
+.PHONY: platform synth scan floorplan pdn place cts grt route eco final check-floorplan vt-mix FORCE
 
 platform: build/platform/platform.tcl
 synth: build/synth/bpf_core.synth.v
@@ -17,6 +17,7 @@ place: build/place/bpf_core.place.odb
 cts: build/cts/bpf_core.cts.odb
 grt: build/grt/bpf_core.grt.odb
 route: build/route/bpf_core.route.odb
+eco: build/eco/bpf_core.eco.odb
 final: build/final/bpf_core.odb
 
 FORCE:
@@ -53,8 +54,16 @@ build/grt/inputs.sha: FORCE build/cts/bpf_core.cts.odb
 build/route/inputs.sha: FORCE build/grt/bpf_core.grt.odb
 	$(STAMP) $@ flow/corners.tcl flow/route.tcl build/grt/bpf_core.grt.odb --var NUM_THREADS=$(NUM_THREADS)
 
-build/final/inputs.sha: FORCE build/route/bpf_core.route.odb
-	$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/stream.py build/route/bpf_core.route.odb
+build/route/extract.sha: FORCE build/route/bpf_core.route.odb
+	$(STAMP) $@ flow/setup.tcl flow/extract.tcl build/route/bpf_core.route.odb
+
+build/eco/inputs.sha: FORCE build/route/bpf_core.route.odb build/route/bpf_core.spef
+	$(STAMP) $@ flow/corners.tcl flow/eco.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
+	  build/route/bpf_core.route.odb build/route/bpf_core.spef --var NUM_THREADS=$(NUM_THREADS)
+
+build/final/inputs.sha: FORCE build/eco/bpf_core.eco.odb
+	$(STAMP) $@ flow/corners.tcl flow/final.tcl flow/stream.py constraints/bpf_core.func.sdc \
+	  constraints/bpf_core.shift.sdc build/eco/bpf_core.eco.odb
 
 # stages
 build/synth/bpf_core.synth.v: build/synth/inputs.sha
@@ -85,6 +94,13 @@ build/grt/bpf_core.grt.odb: build/grt/inputs.sha
 build/route/bpf_core.route.odb: build/route/inputs.sha
 	$(OPENROAD) flow/route.tcl > build/route/route.log 2>&1 || (tail -20 build/route/route.log; exit 1)
 
+build/route/bpf_core.spef: build/route/extract.sha
+	EXTRACT_DB=build/route/bpf_core.route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > build/route/extract.log 2>&1 \
+	  || (tail -20 build/route/extract.log; exit 1)
+
+build/eco/bpf_core.eco.odb: build/eco/inputs.sha
+	$(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
+
 build/final/bpf_core.odb: build/final/inputs.sha
 	$(OPENROAD) flow/final.tcl > build/final/final.log 2>&1 || (tail -20 build/final/final.log; exit 1)
 	openroad -no_splash -exit -python scripts/layout_image.py build/final/bpf_core.odb build/final/bpf_core.png
@@ -93,5 +109,11 @@ build/final/bpf_core.odb: build/final/inputs.sha
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py build/place/bpf_core.place.odb
 
-vt-mix: place
-	$(PYTHON) scripts/vt_mix.py build/synth/bpf_core.synth.v build/place/bpf_core.place.odb
+# Vt mix of every stage's view and of the stream, which fails on any SLVT cell or unreadable view
+VT_MIX_VIEWS ?= build/synth/bpf_core.synth.v build/scan/bpf_core.scan.odb build/floorplan/bpf_core.floorplan.odb \
+  build/pdn/bpf_core.pdn.odb build/place/bpf_core.place.odb build/cts/bpf_core.cts.odb build/grt/bpf_core.grt.odb \
+  build/route/bpf_core.route.odb build/eco/bpf_core.eco.odb build/final/bpf_core.odb build/final/bpf_core.gds
+VT_MIX_OUT ?= build/final/vt_mix.txt
+
+vt-mix: final
+	$(PYTHON) scripts/vt_mix.py $(VT_MIX_VIEWS) --out $(VT_MIX_OUT)

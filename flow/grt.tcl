@@ -31,7 +31,9 @@ set before [sta::worst_slack -max]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 20 -max_utilization 70
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file build/grt/congestion_incremental.rpt -verbose
