@@ -917,6 +917,51 @@ def atomic_pair(operation, memory, source, first, second, offsets=('-8', '-12'))
                                   second=second, first_offset=offsets[0], second_offset=offsets[1]))
 
 
+# The first jump waits for the divide with its checkpoint held, the second is mispredicted, and the third
+# is renamed as the first resolves. The third must not take the second's checkpoint.
+NESTED_BRANCHES = """
+    mov64 r3, 0x111
+    mov64 r4, 0x123
+    mov64 r7, 64
+    div64 r7, 3
+    jeq r7, 1, taken
+    mov64 r8, 1
+    jgt r7, 5, taken
+    mov64 r3, 0x222
+    jne r4, 0, +1
+    mov64 r4, 0x333
+    mov64 r3, 0x444
+    mov64 r0, 0x666
+taken:
+    ldxw r0, [r1+0]
+    lsh64 r3, 16
+    or64 r3, r4
+    lsh64 r3, 16
+    or64 r0, r3
+    exit
+"""
+
+# Short packets fault on the misaligned load and long ones mispredict the jump. Either way the store to
+# r10-16 is squashed while it waits in the buffer behind the older store and the divide commits.
+SQUASHED_STORE = """
+    ldxw r5, [r1+0]
+    mov64 r6, r5
+    div64 r6, 3
+    stdw [r10-8], 0x1357
+    jgt r5, 100, read
+    ldxw r2, [r10-6]
+    stdw [r10-16], 0x2468
+    mov64 r0, 1
+    exit
+read:
+    ldxdw r0, [r10-8]
+    ldxdw r2, [r10-16]
+    lsh64 r0, 32
+    or64 r0, r2
+    exit
+"""
+
+
 def case_review():
     case = Case('review', 31)
     generator = case.random
@@ -1060,6 +1105,27 @@ def case_review():
     case.read(COUNTER_ADDRESSES['PACKETS'] + 4)
     case.read(COUNTER_ADDRESSES['PACKETS'])
     case.control(CLEAR)
+    case.counters()
+
+    # both alignments of the rename pairs
+    case.note('three conditional branches in flight, the middle one mispredicted')
+    for pad in range(2):
+        case.halt()
+        case.setup(asm('mov64 r9, 0\n' * pad + NESTED_BRANCHES))
+        for _ in range(2):
+            case.send(ether(bytes(50)))
+        case.wait(20000)
+
+    case.note('a squashed store never reaches the stack')
+    case.halt()
+    case.setup(asm('stdw [r10-16], 0x9abc\nmov64 r0, 0\nexit'))
+    case.send(ether(bytes(50)))
+    case.wait()
+    case.halt()
+    case.setup(asm(SQUASHED_STORE))
+    for length in (60, 200, 60, 200):
+        case.send(ether(bytes(length - 14)))
+    case.wait(20000)
     case.counters()
     case.end()
     case.save()
