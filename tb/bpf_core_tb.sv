@@ -208,6 +208,18 @@ module bpf_core_tb;
   wire core_running = rst_core_n && core_sync2;
   wire cfg_running = rst_cfg_n && cfg_sync2;
 
+  // A netlist starts from random flop states, so nothing that needs a reset domain's flops at their
+  // reset values is judged before that domain has been quiet once.
+  bit core_reset_seen = 1'b0;
+  bit cfg_reset_seen = 1'b0;
+  wire core_live = core_reset_seen && !core_quiet;
+
+  always @(posedge clk_core)
+    if (core_quiet) core_reset_seen <= 1'b1;
+
+  always @(posedge clk_cfg)
+    if (cfg_quiet) cfg_reset_seen <= 1'b1;
+
   // test data
   logic [383:0] script [0:SCRIPT_DEPTH-1];
   logic [63:0]  program_words [0:PROGRAM_DEPTH-1];
@@ -352,14 +364,14 @@ module bpf_core_tb;
       fail("verdict_valid high during core reset");
     if (core_quiet)
       verdict_shown = 1'b0;
-    if (core_sync2 && core_sync3 && rst_core_n && verdict_valid_last && !verdict_ready_last
+    if (core_reset_seen && core_sync2 && core_sync3 && rst_core_n && verdict_valid_last && !verdict_ready_last
         && (!verdict_valid || verdict_data != verdict_data_last))
       fail("verdict changed before it was taken");
     if (verdict_valid && !verdict_shown) begin
       verdict_shown = 1'b1;
       verdict_rise = cycle - 1;
     end
-    if (verdict_valid && verdict_ready && !core_quiet) begin
+    if (verdict_valid && verdict_ready && core_live) begin
       verdicts_taken++;
       if (core_queue.size() == 0)
         fail($sformatf("verdict %h with no packet waiting for one", verdict_data));
@@ -410,15 +422,15 @@ module bpf_core_tb;
   always @(posedge clk_core) begin : map_monitor
     if (core_quiet && (map_req_valid || map_rsp_ready))
       fail("map port active during core reset");
-    if (core_sync2 && core_sync3 && rst_core_n && map_req_valid_last && !map_req_ready_last
+    if (core_reset_seen && core_sync2 && core_sync3 && rst_core_n && map_req_valid_last && !map_req_ready_last
         && (!map_req_valid || map_req_addr != map_req_addr_last))
       fail("map request changed before it was taken");
-    if (map_rsp_ready && !map_owed && !core_quiet && !(map_req_valid && map_req_ready))
+    if (map_rsp_ready && !map_owed && core_live && !(map_req_valid && map_req_ready))
       fail("map_rsp_ready high with no refill waiting");
-    if (map_rsp_valid && map_rsp_ready && !core_quiet) begin
+    if (map_rsp_valid && map_rsp_ready && core_live) begin
       map_owed = 1'b0;
     end
-    if (map_req_valid && map_req_ready && !core_quiet) begin
+    if (map_req_valid && map_req_ready && core_live) begin
       map_requests++;
       if (map_owed)
         fail("second map request while a response is owed");
@@ -476,7 +488,7 @@ module bpf_core_tb;
   always @(posedge clk_cfg) begin : cfg_monitor
     if (cfg_quiet && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
       fail("configuration port active during configuration reset");
-    if (cfg_sync2 && cfg_sync3 && rst_cfg_n) begin
+    if (cfg_reset_seen && cfg_sync2 && cfg_sync3 && rst_cfg_n) begin
       if (cfg_bvalid && !write_busy)
         fail("cfg_bvalid with no write outstanding");
       if (cfg_rvalid && !read_busy)
