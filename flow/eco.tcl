@@ -68,7 +68,7 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 
 detailed_route -output_drc build/eco/drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
