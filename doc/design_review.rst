@@ -68,8 +68,8 @@ First review
      - 256 valid flops cleared by reset and by invalidate in one cycle. The
        macro holds the 34 tag bits.
      - ``test=map``: line changed in memory, core reset alone, load returns
-       the new value. The four-state simulation after reset is not yet
-       written.
+       the new value. The four-state simulation of the gate-level netlist
+       (``make xcheck``) finds no X on a control output after reset.
    * - R7
      - medium
      - A map load just behind a faulting packet load misses, the request
