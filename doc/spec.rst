@@ -505,3 +505,16 @@ Clock trees
 the register tree, and tree wires are estimated on M5. After the tree a delay
 at the ``clk_cfg`` root brings its mean latency to that of ``clk_core``, at
 the slow and the fast corner, so the crossings see no systematic skew.
+
+Timing repair and routing
+-------------------------
+
+Setup is repaired at SS after placement, after the tree and after global
+routing, and hold at FF after the tree and after global routing. Hold repair
+may use the HB delay cells, which setup repair may not, and keeps 10 ps over
+the 8 ps hold uncertainty. Most hold repairs sit in front of scan inputs,
+where the neighbouring flop's QN drives SI directly. Signals are routed on M2
+to M7 and clocks on M4 to M7. After detailed routing the routed database is
+extracted, and an ECO stage repairs setup and hold on the extracted
+parasitics, reroutes only the nets of new, resized or moved cells and fills
+the rows again.

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 100 -max_utilization 75
+repair_timing -setup -repair_tns 100 -max_passes 100 -max_utilization 75 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3 -max_utilization 75
 set_dont_use $hold_cells
