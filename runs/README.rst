@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a folder with its record, layout picture
-and cell count by unit. Figures are at the slow corner with the flow
-constraints, before clock tree synthesis.
+Each run that decided something has a folder with its record and layout
+picture. Setup figures are at the slow corner and hold figures at the fast
+corner, with the flow constraints. Placement and global-route figures use
+estimated parasitics; routed figures use extracted ones.
 
 .. list-table::
    :header-rows: 1
@@ -67,4 +68,14 @@ constraints, before clock tree synthesis.
      - 0
      - not run
      - 72,917
+     - 33,768
+   * - cts-02
+     - 0d1e985
+     - clock trees, repair at SS and FF, global route
+     - -42.8
+     - -8.9
+     - +8.0 at FF
+     - 0
+     - not run
+     - 70,786 with 5,911 taps
      - 33,768

@@ -46,6 +46,9 @@ constraints' uncertainty. The routed ECO stage takes what routing moves.
    * - hold WNS at FF after global route
      - 17.2 ps
      - 8.0 ps
+   * - cells after global route, taps included
+     - 72,917
+     - 70,786
    * - global route overflow
      - 0
      - 0
