@@ -49,3 +49,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the configuration slave answers OKAY or SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["map_req_addr[0]", "map_req_addr[1]", "map_req_addr[2]", "map_req_addr[3]", "map_req_addr[4]"]
+reason = "a map refill requests a whole 32-byte line, so the byte offset is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["map_req_addr[47]", "map_req_addr[48]", "map_req_addr[49]", "map_req_addr[50]", "map_req_addr[51]", "map_req_addr[52]", "map_req_addr[53]", "map_req_addr[54]", "map_req_addr[55]", "map_req_addr[56]", "map_req_addr[57]", "map_req_addr[58]", "map_req_addr[59]", "map_req_addr[60]", "map_req_addr[61]", "map_req_addr[62]", "map_req_addr[63]"]
+reason = "map lines lie in the map space, whose address bits 63 to 47 are 17'h00001"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "every configuration register is a 32-bit word, and the byte offset within the word is ignored"
