@@ -79,3 +79,33 @@ estimated parasitics; routed figures use extracted ones.
      - not run
      - 70,786 with 5,911 taps
      - 33,768
+   * - route-01
+     - 0d1e985
+     - detailed route; fill stopped (DPL-0050), nothing saved
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - not saved
+     - 34,197
+   * - route-02
+     - dfd579e
+     - detailed route, fill, final views, whole sign-off run (FAIL)
+     - -32.9
+     - -2.05
+     - +5.7 at FF
+     - 0
+     - 0
+     - 64,857 with 5,911 taps
+     - 34,197
+   * - cts-03
+     - c30a569 on dfd579e
+     - placement, clock trees, global route (pin trial)
+     - -57.5
+     - not recorded
+     - +9.3 at FF
+     - 0
+     - not run
+     - 70,714 with taps
+     - 34,197

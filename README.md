@@ -9,43 +9,62 @@ in order to two ALUs and a load/store pipe, and commits in order from a
 direct-mapped map cache sit in 18 SRAM macros. The block is built flat on
 ASAP7 without SLVT cells at 830.08 MHz.
 
-The design is **not signed off**. It has reached a trial placement, with setup
-slack of -9.4 ps at the slow corner against the 1,204.7 ps period, and one run
-through clock trees and global routing (-37 ps at SS, +17 ps hold at FF, no
-overflow, 72,917 cells with 10,346 hold buffers). Detailed routing, the GDS
-and sign-off have not been run.
+The design is **not signed off**. The first full pass (run route-02) took it
+through placement, clock trees, global and detailed routing to a GDS, and the
+whole sign-off run ended SIGNOFF FAIL, with 22 checks passed. Setup misses by 32.9 ps at SS
+on 221 of 17,002 endpoints; hold is met at both corners in both modes. The
+routed ECO stage, which repairs that setup miss, did not finish in the same
+pass, so sign-off read the routed database without it.
 
-![Placement run 04](runs/place-04/layout.png)
+![Route run 02](runs/route-02/layout.png)
 
-Placement run 04: packet slots on the west edge, map cache along the north
-edge, program store on the east edge, the pipeline in the centre.
+Route run 02: packet slots on the west edge, map cache along the north edge,
+program store on the east edge, the pipeline in the centre (colours by unit,
+fill in grey).
+
+## RTL freeze
+
+The RTL is frozen as of commit c1fb696, the last RTL change, which route run 02 was built from. From here an RTL change needs a
+reason from a report, a review or a failing test. The outline that 56%
+utilization gives from route run 02 is a square core of 189.81 x 189.81 um
+(36,028 um2, 55.9%) inside a die of 194.13 x 194.13 um, aspect ratio 1.0, for
+64,857 placed cells and 20,144 um2 of cells, taps and macros with `PHYS_REGS` at 20 (`runs/route-02`).
+
+Worst slack of route run 02 by mode and corner, in ps:
+
+| mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
+|---|---|---|---|---|---|---|
+| `func` | -32.9 | +10.2 | +210.2 | +10.6 | +300.0 | +5.7 |
+| `shift` | +3,929.7 | +10.2 | +3,953.5 | +10.6 | +3,964.6 | +5.7 |
 
 ## Targets and results
 
-Bench figures come from commit 2233a96 (bench runs `test=workload` and
-`test=latency`). Layout figures come from placement run 04 of the same commit
-(`runs/`), before clock tree synthesis, with estimated wires.
+Bench figures come from the sign-off run of route run 02. Layout figures come
+from the same run on the routed database, with extracted parasitics.
 
-| target | specification | measured | status |
+| target | specification | measured (route run 02) | status |
 |---|---|---|---|
-| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with OCV | setup WNS -9.4 ps, TNS -0.36 ns after placement | near (placement only) |
-| `clk_cfg` | 415.04 MHz | included in the figure above | near (placement only) |
+| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS -32.9 ps, TNS -2.05 ns, 221 of 17,002 endpoints | missed (ECO stage not finished) |
+| `clk_cfg` | 415.04 MHz | included in the figure above | missed with it |
+| hold, both modes | no negative slack at SS and FF | +5.7 ps at FF, +10.2 ps at SS | met |
+| scan shift | 100 MHz | setup +3,930 ps at SS, hold +5.7 ps at FF; shift simulation passes on 8 chains | met |
 | benchmark filter, slot ready to verdict | 48 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
 | ALU to dependent ALU | 1 cycle | 1 | met |
-| size | about 50,000 cells | 58,395 after synthesis, 66,309 placed with taps and buffers (`PHYS_REGS` 20) | 17% over after synthesis |
+| size | about 50,000 cells | 58,377 after synthesis, 64,857 placed (taps and fill aside), `PHYS_REGS` 20 | 17% over after synthesis |
 | macros | 18 | 18 | met |
-| utilization, aspect ratio | 56%, 1.0 to 1.3 | 57.8%, 1.0 (183.7 x 183.9 um core) | near |
-| SLVT instances | none at any stage | 0 after synthesis and placement (28% LVT, 72% RVT placed) | met so far |
-| signal layers | M1 to M7, supply on M8 and M9 | set in the flow; supply also on sparse M7 straps | not routed |
-| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_cfg` | 1,012 to 1,017 flops on chains 0 to 6, 288 on chain 7; shift simulation passes | met |
-| clock latency, `clk_cfg` against `clk_core` | matched at SS and FF | within 5.3 ps at SS, 10.2 ps at FF after the tree (cts-01) | met before routing |
-| hold at FF | no negative slack | +17.2 ps after global route, estimated wires (cts-01) | not signed off |
-| scan shift timing at 100 MHz, static IR drop 2% | | not run | open |
-| four-state outputs after reset | no X on control outputs | check does not run (Icarus rejects the RTL) | open |
-| testbench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs pass; coverage passes | met |
-| mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 85% (17 of 20) | missed |
+| utilization, aspect ratio | 56%, 1.0 to 1.3 | 58.9%, 1.0 (184.9 x 185.0 um core) | outline for 56% fixed at freeze |
+| SLVT instances | none at any stage | 0 at every stage and in the GDS (48% LVT with fill, 33% before routing) | met |
+| layers | signals M1 to M7, supply on M8 and M9 | signals on M2 to M7; no router or DRC violation | met |
+| static IR drop | 2% per rail | 3.11% VDD, 2.92% VSS at the packet slot macros | missed |
+| clock insertion, skew at port registers | under 300 ps, under 30 ps | up to 329.7 ps (`clk_core`) and 352.2 ps (`clk_cfg`) at SS; skew 27.7 ps | insertion missed |
+| `clk_cfg` latency against `clk_core` | matched at SS and FF | +37.8 ps at SS, +6.8 ps at FF on the extracted layout | off after routing |
+| four-state outputs after reset | no X on control outputs | none on the synthesized netlist (`make xcheck`) | met |
+| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, synthesized and final netlist; 97.4% lines, 96.8% branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | missed |
+| equivalence, final netlist against RTL | proved | equiv with synthesis passes; rtl fails on register correspondence | open |
+| power on the workload | | 110.6 mW, 96.9 mW in the macros (typical SRAM views, an estimate) | reported |
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -67,7 +86,7 @@ Open items and their figures are listed in `signoff/pending`.
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3.11 and the ASAP7 platform of
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff run
 signoff/bpf_core.toml` counts as signed off.
 
@@ -79,12 +98,24 @@ The test command, which CI runs on every landing:
 
 It runs the model tests, `signoff run` on lock, design, bench, coverage and
 mutants, the flow through global and detailed placement, `signoff run --early`
-on the placed database, the floorplan check and the scan shift simulation
-(`make scan-sim`). `make scan-sim-bad` and `make xcheck-bad` run the project's
-own checks on broken inputs and must fail. `make place` builds up to
-placement; each stage is redone only when its inputs change. Make `build/` a
-link to a folder outside the checkout first if you want to keep results
-between clones. `NUM_THREADS` pins the thread count (default 4).
+on the placed database, the floorplan check, the scan shift simulation
+(`make scan-sim`) and the four-state X check of the synthesized netlist
+(`make xcheck`). Each stage is redone only when its inputs change. Make
+`build/` a link to a folder outside the checkout first if you want to keep
+results between clones. `NUM_THREADS` pins the thread count (default 4).
 
-`make cts grt route final` continue the flow; only `cts` and `grt` have run
-so far (`runs/cts-01`). `make signoff` does not exist yet.
+The rest of the flow and the hand-off views:
+
+| target | result |
+|---|---|
+| `make cts grt route eco final` | clock trees, global route, detailed route and fill, the routed ECO, final views in `build/final/` (database, DEF, netlist, GDS, abstract LEF, SPEF) |
+| `make signoff` | the whole `signoff run`, every check in modes `func` and `shift` at SS and FF |
+| `make own-checks` | the X check and the shift simulation of the final netlist, then `make check-layout` |
+| `make check-layout` | outline, port-register placement, clock insertion delay at the port registers, Vt mix of every stage and of the GDS |
+
+Each of the project's own checks has a twin on a damaged input that must fail:
+`scan-sim-bad`, `scan-sim-bad-si`, `xcheck-bad`, `check-outline-bad`,
+`check-port-registers-bad`, `check-clocks-bad` and `vt-mix-bad`.
+
+On 8 threads synthesis takes about 3 minutes, placement 16, the clock trees
+14, global routing 8 and detailed routing 45 to 90 minutes at 25 GB.
