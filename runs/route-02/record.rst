@@ -82,7 +82,9 @@ The project's own checks on the same views (``own_checks.txt``,
 14 packet and 3 verdict port registers lie beyond the half of the core next to
 the west edge; insertion delay at port registers is up to 329.7 ps for
 ``clk_core`` and 352.2 ps for ``clk_cfg`` at SS, over the 300 ps that the plan
-aims at. The Vt mix of the ECO stage was not taken, as it did not finish.
+aims at. The four-state X check and the scan shift simulation of the final
+netlist pass (400 cycles with no X on a control output; 8 chains, no
+mismatch). The Vt mix of the ECO stage was not taken, as it did not finish.
 
 RTL freeze
 ----------

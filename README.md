@@ -47,7 +47,7 @@ from the same run on the routed database, with extracted parasitics.
 | `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS -32.9 ps, TNS -2.05 ns, 221 of 17,002 endpoints | missed (ECO stage not finished) |
 | `clk_cfg` | 415.04 MHz | included in the figure above | missed with it |
 | hold, both modes | no negative slack at SS and FF | +5.7 ps at FF, +10.2 ps at SS | met |
-| scan shift | 100 MHz | setup +3,930 ps at SS, hold +5.7 ps at FF; shift simulation passes on 8 chains | met |
+| scan shift | 100 MHz | setup +3,930 ps at SS, hold +5.7 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
 | benchmark filter, slot ready to verdict | 48 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
@@ -60,7 +60,7 @@ from the same run on the routed database, with extracted parasitics.
 | static IR drop | 2% per rail | 3.11% VDD, 2.92% VSS at the packet slot macros | missed |
 | clock insertion, skew at port registers | under 300 ps, under 30 ps | up to 329.7 ps (`clk_core`) and 352.2 ps (`clk_cfg`) at SS; skew 27.7 ps | insertion missed |
 | `clk_cfg` latency against `clk_core` | matched at SS and FF | +37.8 ps at SS, +6.8 ps at FF on the extracted layout | off after routing |
-| four-state outputs after reset | no X on control outputs | none on the synthesized netlist (`make xcheck`) | met |
+| four-state outputs after reset | no X on control outputs | none on the synthesized and the final netlist (`make xcheck`) | met |
 | testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, synthesized and final netlist; 97.4% lines, 96.8% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | missed |
 | equivalence, final netlist against RTL | proved | equiv with synthesis passes; rtl fails on register correspondence | open |
