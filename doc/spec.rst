@@ -501,7 +501,9 @@ generator joins only neighbouring strap layers. The macros alone draw about
 Clock trees
 -----------
 
-``clk_core`` and ``clk_cfg`` get separate trees. The macro clock pins hang on
+``clk_core`` and ``clk_cfg`` get separate trees. The ``clk_core`` pin sits at
+the middle of the west edge, level with the middle of the core, so the wire
+to the tree's root needs no repeater. The macro clock pins hang on
 the register tree, and tree wires are estimated on M5. After the tree a delay
 at the ``clk_cfg`` root brings its mean latency to that of ``clk_core``, at
 the slow and the fast corner, so the crossings see no systematic skew.
