@@ -518,5 +518,6 @@ the 8 ps hold uncertainty. Most hold repairs sit in front of scan inputs,
 where the neighbouring flop's QN drives SI directly. Signals are routed on M2
 to M7 and clocks on M4 to M7. After detailed routing the routed database is
 extracted, and an ECO stage repairs setup and hold on the extracted
-parasitics, reroutes only the nets of new, resized or moved cells and fills
-the rows again.
+parasitics, removes the wires of every net on a new, resized or moved cell
+and routes those nets again, then fills the rows again. The router still
+passes over the whole die, so the ECO costs about as much as the first route.
