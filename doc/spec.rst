@@ -473,8 +473,11 @@ Floorplan
 
 The macros take 11,284 um2. With the logic of the first synthesis (about
 7,060 um2 of cells, plus scan) the core at 56% utilization is about 184 um on
-a side. Until RTL freeze the floorplan script sizes a square core from the
-netlist; at freeze the outline is fixed.
+a side. Until RTL freeze the floorplan script sized a square core from the
+netlist, and that core ended at 58.9% once the trees and repair had added
+their cells. At freeze the outline is fixed at a core of 189.81 x 189.81 um,
+56% of the cells and macros that the first routed pass placed, inside a die
+of 194.13 x 194.13 um.
 
 The macros are placed from the data flow. The packet slots stand in two
 columns on the west edge beside the ingress and verdict pins, even words with
@@ -491,12 +494,15 @@ Power grid
 ----------
 
 The cells take their supply from M1 and M2 rails on every row. M5 and M6
-straps on a 5.4 um pitch cross the core and the macros, whose M4 supply bars
-join the M5 straps. An M8 and M9 mesh on a 21.6 um pitch carries the block's
-supply pins on M9, and sparse M7 straps join it to M6, because the grid
-generator joins only neighbouring strap layers. The macros alone draw about
-15.6 mW, about 0.46 W/mm2 over a 184 um core, and the mesh is sized for the
-2% static drop per rail measured from the M9 pins.
+straps on a 5.4 um pitch cross the core. Over each macro, M5 straps on a
+1.08 um pitch join its M4 supply bars: at 5.4 um an 8.4 um wide packet slot
+macro met a single strap of each net, which carried the macro's whole current
+and gave the worst drop of the first routed pass (3.1%). An M7, M8 and M9
+mesh on a 10.8 um pitch carries the block's supply pins on M9, with M7 under
+M8 because the grid generator joins only neighbouring strap layers. Global
+routing uses 3% of M7, so the M7 straps cost little routing. The macros
+alone draw about 15.6 mW, about 0.43 W/mm2 over the core, and the mesh is
+sized for the 2% static drop per rail measured from the M9 pins.
 
 Clock trees
 -----------
@@ -518,6 +524,13 @@ the 8 ps hold uncertainty. Most hold repairs sit in front of scan inputs,
 where the neighbouring flop's QN drives SI directly. Signals are routed on M2
 to M7 and clocks on M4 to M7. After detailed routing the routed database is
 extracted, and an ECO stage repairs setup and hold on the extracted
-parasitics, removes the wires of every net on a new, resized or moved cell
-and routes those nets again, then fills the rows again. The router still
-passes over the whole die, so the ECO costs about as much as the first route.
+parasitics, legalises with every unchanged cell locked, so that only new and
+resized cells move, removes the wires of every net on a new, resized or moved
+cell and routes those nets again, then fills the rows again. The router
+still passes over the whole die in its first iteration (about 17 minutes on 8
+threads); without the locks, legalisation moved neighbours whose wires then
+broke 1,100 spacing and short rules, and each later iteration passed over the
+die again.
+
+Every input and output port that switches, clocks aside, gets a buffer right
+after placement, so that no port meets logic directly.

@@ -47,7 +47,19 @@ repair_timing -setup -repair_tns 100 -max_passes 100 -max_utilization 75 -skip_b
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3 -max_utilization 75
 set_dont_use $hold_cells
+
+# Only new and resized cells move in legalisation: the others are locked around it, so that their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [$inst getMaster]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires, so the router redoes it whole.

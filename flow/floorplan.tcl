@@ -4,17 +4,18 @@ read_db build/scan/bpf_core.scan.odb
 set block [ord::get_db_block]
 
 # outline
-# A square core at 56% utilization of the macros and the scan netlist's cells. Until the RTL is frozen the
-# size follows the netlist; the plan's figures (11,284 um2 of macros, about 6,500 of logic) give about 180 um.
+# A square core of 189.81 um, fixed at RTL freeze: 56% utilization of the macros and the cells that route run 02
+# placed and routed. Before the freeze the side followed the scan netlist's cells at 56%, which gave 184.9 um and
+# ended at 58.9% once the tree and repair had added their cells.
 set area 0.0
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * $to_um * [$master getHeight] * $to_um}]
 }
-set side [expr {sqrt($area / 0.56)}]
-set core_width [expr {ceil($side / 0.054) * 0.054}]
-set core_height [expr {ceil($side / 0.27) * 0.27}]
+set side 189.81
+set core_width [expr {round($side / 0.054) * 0.054}]
+set core_height [expr {round($side / 0.27) * 0.27}]
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -24,6 +24,10 @@ source flow/stitch.tcl
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
+# A buffer at every input and output port that switches, clocks aside, so that no port meets logic directly:
+# route run 02 left eight ports without one where repair had not buffered them.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # electrical repair, then legal rows
 repair_design
 set_placement_padding -global -left 1 -right 1
