@@ -28,9 +28,11 @@ include flow/flow.mk
 early: place
 	$(SIGNOFF) run signoff/bpf_core.toml --early build/place/bpf_core.place.odb --out build/signoff/early
 
-# the whole sign-off run, every check in both modes at both corners, on the final views
+# the whole sign-off run, every check in both modes at both corners, on the final views;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 signoff: final
-	$(SIGNOFF) run signoff/bpf_core.toml
+	$(SIGNOFF) run signoff/bpf_core.toml $(SIGNOFF_ARGS)
 
 # the project's own checks on the final views: X check and shift simulation of the final netlist, layout checks
 own-checks: final
