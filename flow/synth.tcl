@@ -36,14 +36,22 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 foreach unit $units { setattr -mod -set keep_hierarchy 1 $unit }
 
+# Memories become flip-flops word by word, without widening ports past the declared depth. The stock memory
+# passes widened the commit buffer's 12 words to 16, so 124 flops had no RTL register, and dropped a constant
+# lane of the issue queue, which shifted the names of the bits above it.
+yosys proc
+memory -nowiden
+
 # generic synthesis without the kit's adder cells
 # adders as Kogge-Stone prefix trees: the default carry chain is far too slow for the ALU loop
-synth -top bpf_core -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
-opt_clean -purge
-
-# flops keep the names of their outputs
-splitnets
+# State machines keep their RTL encoding (-nofsm), so that every state register has an RTL partner.
+synth -top bpf_core -flatten -nofsm -booth -noabc -extra-map +/choices/kogge-stone.v
+# Flops keep the names of their outputs. They are named while each still drives its own register wire: after
+# the purge only the alphabetically first alias of a net is left, such as the ALU's shift amount for bits of
+# its operand b, and the register's own name is lost.
 yosys rename -wire t:*DFF*
+opt_clean -purge
+splitnets
 
 # Mapping, run twice: per unit for the count, then flat for the netlist, so that ABC sees whole paths
 # across unit boundaries and maps them for the clock period.
