@@ -468,6 +468,14 @@ register file, operand registers and commit buffer hold most of the flops,
 against the 6,000 that the plan assumed. Mapping for delay added about 2,400
 cells over the first area-leaning mapping.
 
+Synthesis keeps the RTL's register names, so that the final netlist can be
+matched with the RTL register by register. Memories become flops word by word
+without widened ports, state machines keep their encoding, and each flop is
+named after its register before the netlist is purged of aliases. The stock
+passes had widened the commit buffer from 12 words to 16 (124 flops with no
+RTL register). With these settings the flat netlist has 58,684 cells and
+7,259 flops (synthesis run 01).
+
 Floorplan
 ---------
 
@@ -512,7 +520,12 @@ the middle of the west edge, level with the middle of the core, so the wire
 to the tree's root needs no repeater. The macro clock pins hang on
 the register tree, and tree wires are estimated on M5. After the tree a delay
 at the ``clk_cfg`` root brings its mean latency to that of ``clk_core``, at
-the slow and the fast corner, so the crossings see no systematic skew.
+the slow and the fast corner, so the crossings see no systematic skew. The
+chain is tuned on estimated wires, and on route run 02's extracted layout
+``clk_cfg`` arrived 37.8 ps after ``clk_core`` at SS, so the routed ECO
+measures both means again on the extracted parasitics and takes buffers out
+of the chain's middle, or adds them at the root, by the count that leaves the
+least gap at the worse corner.
 
 Timing repair and routing
 -------------------------
@@ -527,10 +540,10 @@ extracted, and an ECO stage repairs setup and hold on the extracted
 parasitics, legalises with every unchanged cell locked, so that only new and
 resized cells move, removes the wires of every net on a new, resized or moved
 cell and routes those nets again, then fills the rows again. The router
-still passes over the whole die in its first iteration (about 17 minutes on 8
-threads); without the locks, legalisation moved neighbours whose wires then
-broke 1,100 spacing and short rules, and each later iteration passed over the
-die again.
+still passes over the whole die in its first iteration (17 minutes on 8
+threads in the trial on route run 02's database); in that trial, without the
+locks, legalisation had moved neighbours whose wires then broke 1,100 spacing
+and short rules, and each later iteration passed over the die again.
 
 Every input and output port that switches, clocks aside, gets a buffer right
 after placement, so that no port meets logic directly.

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+
+# the clk_cfg root delay again, on the extracted trees
+source flow/clock_root.tcl
+root_retune $report
+
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 100 -max_utilization 75 -skip_buffer_removal
 unset_dont_use $hold_cells

@@ -3,6 +3,9 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 YOSYS ?= yosys
 RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
 STAMP = $(PYTHON) scripts/stamp.py
+# The routed ECO's detailed route passes over the whole die and runs alone, so it may take more threads than
+# the stages before it; each count is pinned, so that runs repeat.
+ECO_THREADS ?= $(NUM_THREADS)
 
 export RTL_FILES
 
@@ -58,8 +61,8 @@ build/route/extract.sha: FORCE build/route/bpf_core.route.odb
 	$(STAMP) $@ flow/setup.tcl flow/extract.tcl build/route/bpf_core.route.odb
 
 build/eco/inputs.sha: FORCE build/route/bpf_core.route.odb build/route/bpf_core.spef
-	$(STAMP) $@ flow/corners.tcl flow/eco.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
-	  build/route/bpf_core.route.odb build/route/bpf_core.spef --var NUM_THREADS=$(NUM_THREADS)
+	$(STAMP) $@ flow/corners.tcl flow/eco.tcl flow/clock_root.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
+	  build/route/bpf_core.route.odb build/route/bpf_core.spef --var ECO_THREADS=$(ECO_THREADS)
 
 build/final/inputs.sha: FORCE build/eco/bpf_core.eco.odb
 	$(STAMP) $@ flow/corners.tcl flow/final.tcl flow/stream.py constraints/bpf_core.func.sdc \
@@ -99,7 +102,7 @@ build/route/bpf_core.spef: build/route/extract.sha
 	  || (tail -20 build/route/extract.log; exit 1)
 
 build/eco/bpf_core.eco.odb: build/eco/inputs.sha
-	$(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
+	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
 
 build/final/bpf_core.odb: build/final/inputs.sha
 	$(OPENROAD) flow/final.tcl > build/final/final.log 2>&1 || (tail -20 build/final/final.log; exit 1)
