@@ -109,3 +109,23 @@ estimated parasitics; routed figures use extracted ones.
      - not run
      - 70,714 with taps
      - 34,197
+   * - synth-01
+     - 18f991c
+     - synthesis and scan; ``signoff run --only rtl`` on the scan netlist (PASS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 58,684 after synthesis
+     - not placed
+   * - route-03
+     - 0090bb1
+     - detailed route and extraction; ECO stopped at DRT-1231, no final views
+     - -26.2
+     - -1.65
+     - -0.3 at FF
+     - 0
+     - 0 router violations
+     - 66,469 with 6,010 taps
+     - 36,028

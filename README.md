@@ -16,6 +16,13 @@ on 221 of 17,002 endpoints; hold is met at both corners in both modes. The
 routed ECO stage, which repairs that setup miss, did not finish in the same
 pass, so sign-off read the routed database without it.
 
+The second pass (run route-03, commit 0090bb1) has the frozen outline, the
+denser supply grid, port buffers and synthesis that keeps the RTL's register
+names. It routed with no violation; its ECO repaired setup to +0.04 ps
+estimated but stopped in detailed routing (DRT-1231), so it has no final
+views and no whole sign-off run. Sign-off checks run on its routed database
+are in `runs/route-03`.
+
 ![Route run 02](runs/route-02/layout.png)
 
 Route run 02: packet slots on the west edge, map cache along the north edge,
@@ -65,6 +72,11 @@ from the same run on the routed database, with extracted parasitics.
 | mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | missed |
 | equivalence, final netlist against RTL | proved | equiv with synthesis passes; rtl fails on register correspondence | open |
 | power on the workload | | 110.6 mW, 96.9 mW in the macros (typical SRAM views, an estimate) | reported |
+
+Route run 03's routed database, before the ECO, with extracted parasitics:
+setup -26.2 ps at SS (238 endpoints, TNS -1.65 ns), hold -0.34 ps at FF on one
+scan input; `signoff run --only electrical` passes (13 of 13, every switching
+port buffered); mean `clk_core` latency 290.3 ps at SS.
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -118,4 +130,10 @@ Each of the project's own checks has a twin on a damaged input that must fail:
 `check-port-registers-bad`, `check-clocks-bad` and `vt-mix-bad`.
 
 On 8 threads synthesis takes about 3 minutes, placement 16, the clock trees
-14, global routing 8 and detailed routing 45 to 90 minutes at 25 GB.
+14, global routing 8 and detailed routing 45 to 90 minutes at 25 GB; on 6
+threads detailed routing took about two hours. The routed ECO stage has a
+thread count of its own, `ECO_THREADS` (default `NUM_THREADS`), since its
+detailed route runs alone. Route run 03 was made with
+`make final NUM_THREADS=6 ECO_THREADS=14`, which stopped in the ECO stage.
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
+sign-off's record check compares each later run with.
