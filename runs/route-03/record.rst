@@ -71,6 +71,8 @@ Sign-off checks on the routed database
 with a configuration that differs from ``signoff/bpf_core.toml`` only in that
 ``[files] odb`` names ``build/route/bpf_core.route.odb`` and no GDS is given::
 
+    PASS  rtl          7 of 7 items passed, 775 s (58 of 24,403 compare points rest
+                       on 20,000 random cycles: pipe.u_muldiv.accumulator and others)
     PASS  electrical   13 of 13 items passed, 374 s
     FAIL  slack        33 of 36 items passed, 375 s
             fail setup/func/SS: -0.02621 ns, memory.u_lsu.u_aligner.swap_q to
@@ -79,5 +81,13 @@ with a configuration that differs from ``signoff/bpf_core.toml`` only in that
                  ctrl.gen_counter[3].value[40]/SI; 1 of 16738 endpoints
             fail hold/shift/FF: the same path
 
-The database has no fill and is the one that the ECO starts from, so these
-figures are the ECO's starting point, not a sign-off of the block.
+    ERROR ir           the current of clkbuf_regs_0_clk_core, clkbuf_leaf_0_clk_core and
+                       4,261 more cannot be counted, since their supply pins are on no supply net
+
+The rtl check, which failed on 3,659 registers in route run 02, passes on
+this layout's netlist. The ir check could not run on this database: the
+clock tree and repair cells added after the grid stage have their supply
+pins joined only by the ECO and final stages' global_connect, so the drop
+analysis of the denser grid waits for the final views. The database has no
+fill and is the one that the ECO starts from, so these figures are the ECO's
+starting point, not a sign-off of the block.

@@ -75,8 +75,8 @@ from the same run on the routed database, with extracted parasitics.
 
 Route run 03's routed database, before the ECO, with extracted parasitics:
 setup -26.2 ps at SS (238 endpoints, TNS -1.65 ns), hold -0.34 ps at FF on one
-scan input; `signoff run --only electrical` passes (13 of 13, every switching
-port buffered); mean `clk_core` latency 290.3 ps at SS.
+scan input; `signoff run --only` passes rtl (7 of 7, which failed on 3,659 registers in
+route run 02) and electrical (13 of 13, every switching port buffered); mean `clk_core` latency 290.3 ps at SS.
 
 Open items and their figures are listed in `signoff/pending`.
 
