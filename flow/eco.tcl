@@ -78,13 +78,104 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# The cells that abut a changed cell see a new neighbour in pin access: their nets are redone too.
+proc nets_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+# A row-bucketed index of the placed cells, for the neighbour lookups below.
+set dbu [$block getDbUnitsPerMicron]
+set row_h [expr {round(0.27 * $dbu)}]
+set ::cell_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend ::cell_rows [expr {[$box yMin] / $row_h}] [list [$box xMin] [$box xMax] $inst]
+}
+proc cells_near {inst halo_x rows row_h} {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_h}]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set found {}
+  for {set r [expr {$row - $rows}]} {$r <= $row + $rows} {incr r} {
+    if {![dict exists $::cell_rows $r]} continue
+    foreach entry [dict get $::cell_rows $r] {
+      lassign $entry a b other
+      if {$b >= $x0 && $a <= $x1} { lappend found $other }
+    }
+  }
+  return $found
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  lappend changed $inst
+}
+set neighbours 0
+foreach inst $changed {
+  # the same row and one row up and down, half a micron left and right
+  foreach other [cells_near $inst [expr {$dbu / 2}] 1 $row_h] {
+    foreach net [nets_of $other] {
+      if {![dict exists $touched [$net getName]]} { incr neighbours }
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $changed] changed cells, $neighbours nets of their neighbours added"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+write_db build/eco/bpf_core.eco_placed.odb
 
-detailed_route -output_drc build/eco/drc.rpt -verbose 1
+# The router can still stop on a pin of an untouched cell that it finds without an access point
+# (DRT-1231). The wires of that cell's nets are then destroyed as well and the route is run again.
+proc eco_route {block} {
+  set ::row_h [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+  for {set round 1} {$round <= 6} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc build/eco/drc.rpt -verbose 1} err]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      puts "eco: detailed route finished in round $round"
+      return
+    }
+    if {![string match *DRT-1231* $err]} { error "eco: detailed route stopped: $err" }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} { error "eco: DRT-1231 without a pin name in the log" }
+    set nets 0
+    foreach {line pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set raw [lindex [split [string range $line 4 end] " "] 0]
+        set inst [$block findInst [string range $raw 0 [expr {[string last / $raw] - 1}]]]
+      }
+      if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, whose cell $inst_name is not in the design" }
+      foreach other [cells_near $inst [expr {[$block getDbUnitsPerMicron] * 2}] 1 $::row_h] {
+        foreach net [nets_of $other] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+          }
+        }
+      }
+      puts "eco: round $round: $pin has no access point; $nets nets on its cell and neighbours lose their wires"
+    }
+  }
+  error "eco: detailed route still stops at DRT-1231 after 6 rounds"
+}
+eco_route $block
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
