@@ -539,7 +539,13 @@ to M7 and clocks on M4 to M7. After detailed routing the routed database is
 extracted, and an ECO stage repairs setup and hold on the extracted
 parasitics, legalises with every unchanged cell locked, so that only new and
 resized cells move, removes the wires of every net on a new, resized or moved
-cell and routes those nets again, then fills the rows again. The router
+cell, and on the cells beside it, and routes those nets again, then fills the
+rows again. The neighbours' nets are included because the router otherwise
+stopped on a neighbouring flop's scan input (``DRT-1231``, a pin without an
+access point). When it still stops so, the wires of the signal nets at the
+named cell and beside it are removed and the router runs again. Clock nets
+keep their wires there, since their wider spacing rule left 168 violations
+when they were rerouted beside that flop. The router
 still passes over the whole die in its first iteration (17 minutes on 8
 threads in the trial on route run 02's database); in that trial, without the
 locks, legalisation had moved neighbours whose wires then broke 1,100 spacing

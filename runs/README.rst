@@ -120,12 +120,22 @@ estimated parasitics; routed figures use extracted ones.
      - 58,684 after synthesis
      - not placed
    * - route-03
-     - 0090bb1
-     - detailed route and extraction; ECO stopped at DRT-1231, no final views
-     - -26.2
-     - -1.65
-     - -0.3 at FF
+     - 0090bb1 to route, e76f94d for the ECO
+     - GDS and final views, whole sign-off run (slack and mutants open)
+     - -6.6
+     - -0.04
+     - +5.3 at FF
      - 0
-     - 0 router violations
-     - 66,469 with 6,010 taps
+     - 0 (sign-off drc and lvs pass)
+     - 66,453 with 6,010 taps
+     - 36,028
+   * - route-03, second ECO round
+     - 93e8cd1
+     - second routed ECO round on the first round's views, rejected
+     - -11.1
+     - not recorded
+     - +5.1 at FF
+     - 0
+     - 168 router violations (M2 spacing)
+     - 66,453 with 6,010 taps
      - 36,028

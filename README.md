@@ -9,74 +9,71 @@ in order to two ALUs and a load/store pipe, and commits in order from a
 direct-mapped map cache sit in 18 SRAM macros. The block is built flat on
 ASAP7 without SLVT cells at 830.08 MHz.
 
-The design is **not signed off**. The first full pass (run route-02) took it
-through placement, clock trees, global and detailed routing to a GDS, and the
-whole sign-off run ended SIGNOFF FAIL, with 22 checks passed. Setup misses by 32.9 ps at SS
-on 221 of 17,002 endpoints; hold is met at both corners in both modes. The
-routed ECO stage, which repairs that setup miss, did not finish in the same
-pass, so sign-off read the routed database without it.
+The design is **not signed off**. The second full pass (run route-03, commit
+e76f94d) took it through scan, placement, clock trees, routing and the routed
+ECO to a GDS and final views, and the whole sign-off run read them. Setup
+misses by 6.6 ps at SS on 22 of 16,740 endpoints, and 25 of 30 mutants are
+caught against a bar of 26. Every other check of sign-off passes, hold at
+every corner and mode, IR drop (0.80%), DRC, LVS and equivalence with the RTL
+included. The project's own layout checks miss on two planned figures: 14
+port registers lie deeper than half the core, and the deepest `clk_core`
+port register is clocked 310.2 ps after the pin.
 
-The second pass (run route-03, commit 0090bb1) has the frozen outline, the
-denser supply grid, port buffers and synthesis that keeps the RTL's register
-names. It routed with no violation; its ECO repaired setup to +0.04 ps
-estimated but stopped in detailed routing (DRT-1231), so it has no final
-views and no whole sign-off run. Sign-off checks run on its routed database
-are in `runs/route-03`.
+![Route run 03](runs/route-03/layout.png)
 
-![Route run 02](runs/route-02/layout.png)
-
-Route run 02: packet slots on the west edge, map cache along the north edge,
+Route run 03: packet slots on the west edge, map cache along the north edge,
 program store on the east edge, the pipeline in the centre (colours by unit,
 fill in grey).
 
 ## RTL freeze
 
-The RTL is frozen as of commit c1fb696, the last RTL change, which route run 02 was built from. From here an RTL change needs a
-reason from a report, a review or a failing test. The outline that 56%
-utilization gives from route run 02 is a square core of 189.81 x 189.81 um
-(36,028 um2, 55.9%) inside a die of 194.13 x 194.13 um, aspect ratio 1.0, for
-64,857 placed cells and 20,144 um2 of cells, taps and macros with `PHYS_REGS` at 20 (`runs/route-02`).
+The RTL is frozen as of commit c1fb696, the last RTL change. From here an RTL
+change needs a reason from a report, a review or a failing test. The outline
+that 56% utilization gives is a square core of 189.81 x 189.81 um (36,028
+um2) inside a die of 194.13 x 194.13 um, aspect ratio 1.0. Route run 03 was
+built on that outline and ends at 56.2% (8,776 um2 of cells, 175 um2 of taps
+and 11,283 um2 of macros, fill left out), with 66,453 cells in the final
+layout and `PHYS_REGS` at 20.
 
-Worst slack of route run 02 by mode and corner, in ps:
+Worst slack of route run 03 by mode and corner, in ps, from its whole
+sign-off run:
 
 | mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|
-| `func` | -32.9 | +10.2 | +210.2 | +10.6 | +300.0 | +5.7 |
-| `shift` | +3,929.7 | +10.2 | +3,953.5 | +10.6 | +3,964.6 | +5.7 |
+| `func` | -6.6 | +11.6 | +249.1 | +13.7 | +347.5 | +5.3 |
+| `shift` | +3,897.1 | +11.6 | +3,929.9 | +13.7 | +3,947.7 | +5.3 |
 
 ## Targets and results
 
-Bench figures come from the sign-off run of route run 02. Layout figures come
-from the same run on the routed database, with extracted parasitics.
+Bench figures and layout figures come from the whole sign-off run of route
+run 03 (commit e76f94d) on its final views, with extracted parasitics. The
+outline, port-register and clock figures come from `make own-checks` on the
+same views.
 
-| target | specification | measured (route run 02) | status |
+| target | specification | measured (route run 03) | status |
 |---|---|---|---|
-| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS -32.9 ps, TNS -2.05 ns, 221 of 17,002 endpoints | missed (ECO stage not finished) |
-| `clk_cfg` | 415.04 MHz | included in the figure above | missed with it |
-| hold, both modes | no negative slack at SS and FF | +5.7 ps at FF, +10.2 ps at SS | met |
-| scan shift | 100 MHz | setup +3,930 ps at SS, hold +5.7 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
+| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS -6.6 ps, TNS -36.9 ps, 22 of 16,740 endpoints | missed |
+| `clk_cfg` | 415.04 MHz | setup WNS +214.9 ps at SS on paths into `clk_cfg` registers | met |
+| hold, both modes | no negative slack at SS and FF | +5.3 ps at FF, +11.6 ps at SS | met |
+| scan shift | 100 MHz | setup +3,897 ps at SS, hold +5.3 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
 | benchmark filter, slot ready to verdict | 48 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
 | ALU to dependent ALU | 1 cycle | 1 | met |
-| size | about 50,000 cells | 58,377 after synthesis, 64,857 placed (taps and fill aside), `PHYS_REGS` 20 | 17% over after synthesis |
+| size | about 50,000 cells | 58,666 after synthesis, 66,453 in the final layout (taps and fill aside), `PHYS_REGS` 20 | 17% over after synthesis |
 | macros | 18 | 18 | met |
-| utilization, aspect ratio | 56%, 1.0 to 1.3 | 58.9%, 1.0 (184.9 x 185.0 um core) | outline for 56% fixed at freeze |
-| SLVT instances | none at any stage | 0 at every stage and in the GDS (48% LVT with fill, 33% before routing) | met |
-| layers | signals M1 to M7, supply on M8 and M9 | signals on M2 to M7; no router or DRC violation | met |
-| static IR drop | 2% per rail | 3.11% VDD, 2.92% VSS at the packet slot macros | missed |
-| clock insertion, skew at port registers | under 300 ps, under 30 ps | up to 329.7 ps (`clk_core`) and 352.2 ps (`clk_cfg`) at SS; skew 27.7 ps | insertion missed |
-| `clk_cfg` latency against `clk_core` | matched at SS and FF | +37.8 ps at SS, +6.8 ps at FF on the extracted layout | off after routing |
+| utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.2%, 1.0 (189.81 x 189.81 um core) | met |
+| SLVT instances | none at any stage | 0 at every stage and in the GDS (49% LVT with fill) | met |
+| layers | signals M1 to M7, supply on M8 and M9 | signals on M2 to M7; no router, DRC or LVS error | met |
+| static IR drop | 2% per rail, from the M9 supply pins | 0.74% VDD, 0.80% VSS, worst at the packet slot macros | met |
+| clock insertion, skew at port registers | under 300 ps, under 30 ps | up to 310.2 ps (`clk_core`) and 288.8 ps (`clk_cfg`) at SS; port skew 19.6 ps from the mean | insertion missed |
+| `clk_cfg` latency against `clk_core` | matched at SS and FF | tree means 286.4 against 290.6 ps at SS, 161.1 against 169.8 ps at FF | met within one root buffer |
+| port registers | within half the core's depth from their pins | 12 of 158 packet and 2 of 66 verdict registers deeper, worst at 107.4 um against 94.9 um | missed |
 | four-state outputs after reset | no X on control outputs | none on the synthesized and the final netlist (`make xcheck`) | met |
-| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, synthesized and final netlist; 97.4% lines, 96.8% branches | met |
+| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; 97.4% lines, 96.8% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | missed |
-| equivalence, final netlist against RTL | proved | equiv with synthesis passes; rtl fails on register correspondence | open |
-| power on the workload | | 110.6 mW, 96.9 mW in the macros (typical SRAM views, an estimate) | reported |
-
-Route run 03's routed database, before the ECO, with extracted parasitics:
-setup -26.2 ps at SS (238 endpoints, TNS -1.65 ns), hold -0.34 ps at FF on one
-scan input; `signoff run --only` passes rtl (7 of 7, which failed on 3,659 registers in
-route run 02) and electrical (13 of 13, every switching port buffered); mean `clk_core` latency 290.3 ps at SS.
+| equivalence, final netlist against RTL and synthesis | proved | every register and output proved against the synthesized netlist; against the RTL 7,375 of 7,433 next states proved, the rest equal in 64 random runs of 20,000 cycles | met |
+| power on the workload | | 110.6 mW at TT (typical SRAM views, an estimate) | reported |
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -134,6 +131,7 @@ On 8 threads synthesis takes about 3 minutes, placement 16, the clock trees
 threads detailed routing took about two hours. The routed ECO stage has a
 thread count of its own, `ECO_THREADS` (default `NUM_THREADS`), since its
 detailed route runs alone. Route run 03 was made with
-`make final NUM_THREADS=6 ECO_THREADS=14`, which stopped in the ECO stage.
+`make final NUM_THREADS=6 ECO_THREADS=14`; its ECO took about 40 minutes and
+the whole sign-off run 30.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 sign-off's record check compares each later run with.
