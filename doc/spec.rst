@@ -543,9 +543,10 @@ cell, and on the cells beside it, and routes those nets again, then fills the
 rows again. The neighbours' nets are included because the router otherwise
 stopped on a neighbouring flop's scan input (``DRT-1231``, a pin without an
 access point). When it still stops so, the wires of the signal nets at the
-named cell and beside it are removed and the router runs again. Clock nets
-keep their wires there, since their wider spacing rule left 168 violations
-when they were rerouted beside that flop. The router
+named cell and beside it are removed and the router runs again. The ECO runs
+once: a second round on the first round's views met the same stop, and the
+retry, which also rerouted the register file's row clock nets with their
+wider spacing rule, left 168 violations. The router
 still passes over the whole die in its first iteration (17 minutes on 8
 threads in the trial on route run 02's database); in that trial, without the
 locks, legalisation had moved neighbours whose wires then broke 1,100 spacing

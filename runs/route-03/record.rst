@@ -132,8 +132,11 @@ resized 2 cells and swapped 12 pins, to +0.37 ps estimated. Its detailed
 route then met DRT-1231 on the same flop, and the retry destroyed the wires
 of the register file's row clock nets beside it. Those nets carry the tree's
 wider spacing rule, and routing ended with 168 violations (167 M2 spacing,
-one short) and -11.1 ps, so the round was rejected and the flow went back to
-one round. The retry now leaves clock nets wired.
+one short) and -11.1 ps, so the round was rejected. Commit 7ee8b5e ran it
+again with the retry leaving clock nets wired; it met DRT-1231 on the same
+flop once more, and its retry was still routing after 55 minutes when the
+run was stopped, unfinished. The flow went back to one ECO round (the
+scripts of commit e76f94d), which made the final views above.
 
 Sign-off checks on the routed database
 --------------------------------------
