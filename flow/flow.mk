@@ -20,7 +20,7 @@ place: build/place/bpf_core.place.odb
 cts: build/cts/bpf_core.cts.odb
 grt: build/grt/bpf_core.grt.odb
 route: build/route/bpf_core.route.odb
-eco: build/eco2/bpf_core.eco.odb
+eco: build/eco/bpf_core.eco.odb
 final: build/final/bpf_core.odb
 
 FORCE:
@@ -64,20 +64,9 @@ build/eco/inputs.sha: FORCE build/route/bpf_core.route.odb build/route/bpf_core.
 	$(STAMP) $@ flow/corners.tcl flow/eco.tcl flow/clock_root.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
 	  build/route/bpf_core.route.odb build/route/bpf_core.spef --var ECO_THREADS=$(ECO_THREADS)
 
-build/eco/extract.sha: FORCE build/eco/bpf_core.eco.odb
-	$(STAMP) $@ flow/setup.tcl flow/extract.tcl build/eco/bpf_core.eco.odb
-
-# The second round's global routes are rebuilt from the first round's wires, and rebuffering on them stopped with
-# RSZ-0074 (a route that reaches one of a net's two pins), so that round only resizes and swaps pins.
-ECO2_SETUP_ARGS = -skip_buffering -skip_gate_cloning
-
-build/eco2/inputs.sha: FORCE build/eco/bpf_core.eco.odb build/eco/bpf_core.spef
-	$(STAMP) $@ flow/corners.tcl flow/eco.tcl flow/clock_root.tcl constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc \
-	  build/eco/bpf_core.eco.odb build/eco/bpf_core.spef --var ECO_THREADS=$(ECO_THREADS) --var ECO_SETUP_ARGS="$(ECO2_SETUP_ARGS)"
-
-build/final/inputs.sha: FORCE build/eco2/bpf_core.eco.odb
+build/final/inputs.sha: FORCE build/eco/bpf_core.eco.odb
 	$(STAMP) $@ flow/corners.tcl flow/final.tcl flow/stream.py constraints/bpf_core.func.sdc \
-	  constraints/bpf_core.shift.sdc build/eco2/bpf_core.eco.odb
+	  constraints/bpf_core.shift.sdc build/eco/bpf_core.eco.odb
 
 # stages
 build/synth/bpf_core.synth.v: build/synth/inputs.sha
@@ -112,19 +101,8 @@ build/route/bpf_core.spef: build/route/extract.sha
 	EXTRACT_DB=build/route/bpf_core.route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > build/route/extract.log 2>&1 \
 	  || (tail -20 build/route/extract.log; exit 1)
 
-# The routed ECO runs twice: the second round repairs what the first left on its own extracted parasitics.
 build/eco/bpf_core.eco.odb: build/eco/inputs.sha
-	ECO_DB=build/route/bpf_core.route.odb ECO_SPEF=build/route/bpf_core.spef ECO_DIR=build/eco NUM_THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
-
-build/eco/bpf_core.spef: build/eco/extract.sha
-	EXTRACT_DB=build/eco/bpf_core.eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > build/eco/extract.log 2>&1 \
-	  || (tail -20 build/eco/extract.log; exit 1)
-
-build/eco2/bpf_core.eco.odb: build/eco2/inputs.sha
-	ECO_DB=build/eco/bpf_core.eco.odb ECO_SPEF=build/eco/bpf_core.spef ECO_DIR=build/eco2 NUM_THREADS=$(ECO_THREADS) \
-	  ECO_SETUP_ARGS="$(ECO2_SETUP_ARGS)" \
-	  $(OPENROAD) flow/eco.tcl > build/eco2/eco.log 2>&1 || (tail -20 build/eco2/eco.log; exit 1)
+	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
 
 build/final/bpf_core.odb: build/final/inputs.sha
 	$(OPENROAD) flow/final.tcl > build/final/final.log 2>&1 || (tail -20 build/final/final.log; exit 1)
@@ -137,7 +115,7 @@ check-floorplan: place
 # Vt mix of every stage's view and of the stream, which fails on any SLVT cell or unreadable view
 VT_MIX_VIEWS ?= build/synth/bpf_core.synth.v build/scan/bpf_core.scan.odb build/floorplan/bpf_core.floorplan.odb \
   build/pdn/bpf_core.pdn.odb build/place/bpf_core.place.odb build/cts/bpf_core.cts.odb build/grt/bpf_core.grt.odb \
-  build/route/bpf_core.route.odb build/eco/bpf_core.eco.odb build/eco2/bpf_core.eco.odb build/final/bpf_core.odb build/final/bpf_core.gds
+  build/route/bpf_core.route.odb build/eco/bpf_core.eco.odb build/final/bpf_core.odb build/final/bpf_core.gds
 VT_MIX_OUT ?= build/final/vt_mix.txt
 
 vt-mix: final
