@@ -139,3 +139,13 @@ estimated parasitics; routed figures use extracted ones.
      - 168 router violations (M2 spacing)
      - 66,453 with 6,010 taps
      - 36,028
+   * - route-03, second ECO round again
+     - 7ee8b5e
+     - second round with clock nets kept out of the retry, stopped unfinished
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - DRT-1231 again; retry still routing after 55 minutes
+     - 66,453 with 6,010 taps
+     - 36,028
