@@ -15,7 +15,9 @@ ECO to a GDS and final views, and the whole sign-off run read them. Setup
 misses by 6.6 ps at SS on 22 of 16,740 endpoints, and 25 of 30 mutants are
 caught against a bar of 26. Every other check of sign-off passes, hold at
 every corner and mode, IR drop (0.80%), DRC, LVS and equivalence with the RTL
-included. The project's own layout checks miss on two planned figures: 14
+included. The run ended SIGNOFF FAIL because three of those checks (rtl, ir
+and electrical) still had pending rows with nothing left to excuse, which
+sign-off counts as a failure; the rows are now removed. The project's own layout checks miss on two planned figures: 14
 port registers lie deeper than half the core, and the deepest `clk_core`
 port register is clocked 310.2 ps after the pin.
 
@@ -133,5 +135,7 @@ thread count of its own, `ECO_THREADS` (default `NUM_THREADS`), since its
 detailed route runs alone. Route run 03 was made with
 `make final NUM_THREADS=6 ECO_THREADS=14`; its ECO took about 40 minutes and
 the whole sign-off run 30.
-`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
+The thread counts are part of each stage's inputs, so `make signoff` and
+`make own-checks` must be given the counts that built the views, or they
+start again from placement. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 sign-off's record check compares each later run with.
