@@ -81,18 +81,12 @@ foreach inst $padded { dpl::set_padding_inst $inst 0 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wires, so the router redoes it whole.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-# The cells that abut a changed cell see a new neighbour in pin access: their nets are redone too.
+# Every wire is destroyed and the whole design is routed again from the guides, which global routing has kept for
+# the untouched nets and redone for the changed ones. Both incremental attempts of route run 04, which rerouted only
+# the nets of changed cells and their neighbours (2,233 nets), ended with 658 and 664 router violations: 337 of
+# them were spacing between the tree's non-default-rule root nets of gated clocks, whose wires the ECO had not
+# touched, and the rails on M1 and M2, and the rest signal nets beside them. The full route of the same database
+# had ended clean.
 proc nets_of {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -102,7 +96,7 @@ proc nets_of {inst} {
   }
   return $nets
 }
-# A row-bucketed index of the placed cells, for the neighbour lookups below.
+# A row-bucketed index of the placed cells, for the neighbour lookups of the route guard below.
 set dbu [$block getDbUnitsPerMicron]
 set row_h [expr {round(0.27 * $dbu)}]
 set ::cell_rows [dict create]
@@ -126,36 +120,24 @@ proc cells_near {inst halo_x rows row_h} {
   }
   return $found
 }
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  lappend changed $inst
+  if {[[$inst getMaster] getType] eq "CORE"} { incr changed }
 }
-set neighbours 0
-foreach inst $changed {
-  # the same row and one row up and down, half a micron left and right
-  foreach other [cells_near $inst [expr {$dbu / 2}] 1 $row_h] {
-    foreach net [nets_of $other] {
-      # Clock nets keep their wires: rerouted beside the rails with the tree's double spacing, the gated row
-      # clocks of route run 04's first ECO attempt kept 664 M1 and M2 spacing violations for 64 iterations.
-      if {[$net getSigType] eq "CLOCK"} continue
-      if {![dict exists $touched [$net getName]]} { incr neighbours }
-      dict set touched [$net getName] $net
-    }
-  }
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "eco: [llength $changed] changed cells, $neighbours nets of their neighbours added"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $changed changed cells; $destroyed nets lose their wires and are routed again"
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 write_db build/eco/bpf_core.eco_placed.odb
 
-# The router can still stop on a pin of an untouched cell that it finds without an access point
-# (DRT-1231). The wires of that cell's nets are then destroyed as well and the route is run again.
+# The router can stop on a pin that it finds without an access point (DRT-1231), as the incremental attempts did.
+# The wires of that cell's neighbours' nets are then destroyed as well and the route is run again.
 proc eco_route {block} {
   set ::row_h [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
   for {set round 1} {$round <= 6} {incr round} {
@@ -200,9 +182,6 @@ proc eco_route {block} {
   }
   error "eco: detailed route still stops at DRT-1231 after 6 rounds"
 }
-# Pin access for every cell before routing: the router otherwise analyses only the cells on the nets that it was
-# given, and stopped on a pin of an untouched cell whose net it ripped up next to a repair.
-if {[catch {pin_access} message]} { puts "eco: pin_access failed: $message" }
 eco_route $block
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
