@@ -706,25 +706,23 @@ the 8 ps hold uncertainty. Most hold repairs sit in front of scan inputs,
 where the neighbouring flop's QN drives SI directly. Signals are routed on M2
 to M7 and clocks on M4 to M7. After detailed routing the routed database is
 extracted, and an ECO stage repairs setup and hold on the extracted
-parasitics, legalises with every unchanged cell locked, so that only new and
-resized cells move, removes the wires of every net on a new, resized or moved
-cell, and on the cells beside it, and routes those nets again, then fills the
-rows again. The neighbours' signal nets are included because the router
-otherwise stopped on a neighbouring flop's scan input (``DRT-1231``, a pin
-without an access point). Clock nets keep their wires: rerouted beside the
-rails with the tree's double spacing, gated row clocks kept 664 spacing
-violations in route run 04's first ECO attempt. New and resized cells keep a
-free site on each side in legalisation, and pin access runs for every cell
-before the route. When the router still stops on a pin without an access
-point, the wires of the signal nets at the named cell and beside it are
-removed and the router runs again, and a route that ends with any violation
-stops the stage. The ECO runs once: a second round on route run 03's views
-met the same stop, and the retry, which also rerouted the register file's
-row clock nets, left 168 violations. The router
-still passes over the whole die in its first iteration (17 minutes on 8
-threads in the trial on route run 02's database); in that trial, without the
-locks, legalisation had moved neighbours whose wires then broke 1,100 spacing
-and short rules, and each later iteration passed over the die again.
+parasitics and legalises with every unchanged cell locked, so that only new
+and resized cells move, each keeping a free site on each side. Global routing
+then redoes the guides of the changed nets and keeps the others, every wire
+is removed, and the detailed router routes the whole design again from those
+guides, then the rows are filled again. Route run 04 tried the ECO twice with
+an incremental route, which removed only the wires of nets on new, resized or
+moved cells and on the cells beside them (2,233 nets). Both attempts ended
+with 658 to 664 violations: about half were spacing between the rails and the
+root nets of gated clocks, which keep the tree's double-spacing rule and
+whose wires the ECO had not touched, and the rest were signal nets beside
+them. The full route of the same database had ended clean in 50 minutes on 10
+threads, so the ECO pays for one full detailed route. When the router stops
+on a pin without an access point (``DRT-1231``, met in both incremental
+attempts on a register-file scan input whose neighbours were all unchanged),
+the wires of the signal nets at the named cell and beside it are removed and
+the router runs again, and a route that ends with any violation stops the
+stage.
 
 Every input and output port that switches, clocks aside, gets a buffer right
 after placement, so that no port meets logic directly.
