@@ -724,5 +724,21 @@ the wires of the signal nets at the named cell and beside it are removed and
 the router runs again, and a route that ends with any violation stops the
 stage.
 
+The ECO's setup repair aims 25 ps above zero, 15 ps more than the repairs
+before routing. Route run 04's first full-route ECO aimed at 10 ps, reached
++10.2 ps on the extracted parasitics of the unchanged nets and the estimates
+of the new ones, and read -6.6 ps once the whole design was routed again and
+extracted, so the new wires cost 16.8 ps.
+
+The routed ECO ends with a Vt swap on its own extracted parasitics. An LVT
+and an RVT cell of one function have the same size, pins and metal in the
+kit's LEF, and differ only in the Vt marker layers of their obstructions, so
+the swap keeps every wire. Setup repair runs with Vt swaps as its only move
+and a margin of 10 ps, any other change stops the stage, and the fill is
+placed again so that it follows the new implants. On the routed ECO of route
+run 04 the swap changed 81 RVT cells to LVT and took the worst setup slack
+at SS from -6.6 to -4.0 ps; the last path, in the issue select, had no RVT
+cell left.
+
 Every input and output port that switches, clocks aside, gets a buffer right
 after placement, so that no port meets logic directly.

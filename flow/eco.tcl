@@ -48,12 +48,16 @@ source flow/clock_root.tcl
 root_retune $report
 
 repair_design
-# Route run 03's ECO estimated +0.04 ps on these parasitics, and its rerouted nets gave back 6.6 ps at sign-off,
-# so repair aims 10 ps above zero.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100 -max_utilization 75 -skip_buffer_removal
+# Repair aims 25 ps above zero. Route run 04's first full-route ECO reached +10.2 ps on these parasitics with a
+# margin of 10 ps and read -6.6 ps once the whole design was routed again and extracted: the new wires cost 16.8 ps.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 100 -max_utilization 75 \
+  -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3 -max_utilization 75
 set_dont_use $hold_cells
+slack_table $report "repaired, estimated"
+if {[info exists ::env(ECO_REPAIR_ONLY)]} { close $report; exit }
 
 # Only new and resized cells move in legalisation: the others are locked around it, so that their wires stay.
 set locked {}
@@ -188,9 +192,5 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
-write_db build/eco/bpf_core.eco.odb
-
-# timing after the ECO, on parasitics estimated from the guides for the rerouted nets
-estimate_parasitics -global_routing
-slack_table $report "eco, estimated"
 close $report
+write_db build/eco/bpf_core.eco_routed.odb
