@@ -725,20 +725,30 @@ the router runs again, and a route that ends with any violation stops the
 stage.
 
 The ECO's setup repair aims 25 ps above zero, 15 ps more than the repairs
-before routing. Route run 04's first full-route ECO aimed at 10 ps, reached
-+10.2 ps on the extracted parasitics of the unchanged nets and the estimates
-of the new ones, and read -6.6 ps once the whole design was routed again and
-extracted, so the new wires cost 16.8 ps.
+before routing. On route run 04's routed database an ECO that aimed at 10 ps
+reached +10.2 ps on the extracted parasitics of the unchanged nets and the
+estimates of the new ones, and read -6.6 ps once the whole design was routed
+again and extracted (16.8 ps lost). The same ECO aiming at 25 ps reached
++25.1 ps and read -17.6 ps routed (42.7 ps lost): a full detailed route moves
+the worst path by more than the margin can buy, so the margin is kept at 25
+ps and the last picoseconds come from the Vt swap below, which keeps every
+wire.
 
 The routed ECO ends with a Vt swap on its own extracted parasitics. An LVT
 and an RVT cell of one function have the same size, pins and metal in the
 kit's LEF, and differ only in the Vt marker layers of their obstructions, so
 the swap keeps every wire. Setup repair runs with Vt swaps as its only move
-and a margin of 10 ps, any other change stops the stage, and the fill is
-placed again so that it follows the new implants. On the routed ECO of route
-run 04 the swap changed 81 RVT cells to LVT and took the worst setup slack
-at SS from -6.6 to -4.0 ps; the last path, in the issue select, had no RVT
-cell left.
+and a margin of 10 ps, and any other change stops the stage. The repair
+reports each swap to the global router, which then removes the wires of
+every net on the swapped cell (282 nets in a first version of the stage), so
+one session chooses the swaps and writes them as a list, and a second
+session without the global router applies them to the routed database,
+fails if any net has lost its wires, and places the fill again so that it
+follows the new implants. On route run 04's database the swap changed 81
+RVT cells to LVT after either ECO: after the 10 ps ECO it took the worst
+setup slack at SS from -6.6 to -4.0 ps with the flow constraints (the last
+path, in the issue select, had no RVT cell left), and after the 25 ps ECO
+from -17.6 to 0.0 ps.
 
 Every input and output port that switches, clocks aside, gets a buffer right
 after placement, so that no port meets logic directly.

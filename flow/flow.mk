@@ -64,9 +64,13 @@ build/route/extract.sha: FORCE build/route/bpf_core.route.odb
 	$(STAMP) $@ flow/setup.tcl flow/extract.tcl build/route/bpf_core.route.odb
 
 build/eco/inputs.sha: FORCE build/route/bpf_core.route.odb build/route/bpf_core.spef
-	$(STAMP) $@ flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/clock_root.tcl flow/extract.tcl flow/eco_vt.tcl \
+	$(STAMP) $@ flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/clock_root.tcl flow/extract.tcl \
 	  constraints/bpf_core.func.sdc constraints/bpf_core.flow.sdc build/route/bpf_core.route.odb build/route/bpf_core.spef \
 	  --var ECO_THREADS=$(ECO_THREADS)
+
+build/eco/vt.sha: FORCE build/eco/bpf_core.eco_routed.odb
+	$(STAMP) $@ flow/corners.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/bpf_core.func.sdc \
+	  constraints/bpf_core.flow.sdc build/eco/bpf_core.eco_routed.odb build/eco/bpf_core.eco_routed.spef
 
 # The final views come from the routed ECO's database; FINAL_SOURCE=route takes the routed database as it is.
 FINAL_SOURCE ?= eco
@@ -119,14 +123,22 @@ build/route/bpf_core.spef: build/route/extract.sha
 	EXTRACT_DB=build/route/bpf_core.route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > build/route/extract.log 2>&1 \
 	  || (tail -20 build/route/extract.log; exit 1)
 
-build/eco/bpf_core.eco.odb: build/eco/inputs.sha
+# The routed ECO: repair, a full detailed route and its extraction
+build/eco/bpf_core.eco_routed.odb: build/eco/inputs.sha
 	@$(call keep_log,build/eco/eco.log)
 	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
 	@$(call keep_log,build/eco/extract.log)
 	EXTRACT_DB=build/eco/bpf_core.eco_routed.odb EXTRACT_SPEF=build/eco/bpf_core.eco_routed.spef $(OPENROAD) flow/extract.tcl \
 	  > build/eco/extract.log 2>&1 || (tail -20 build/eco/extract.log; exit 1)
+
+build/eco/bpf_core.eco_routed.spef: build/eco/bpf_core.eco_routed.odb
+
+# The Vt swap on the routed ECO: swaps chosen in one session, applied in another that keeps every wire
+build/eco/bpf_core.eco.odb: build/eco/vt.sha
 	@$(call keep_log,build/eco/eco_vt.log)
 	$(OPENROAD) flow/eco_vt.tcl > build/eco/eco_vt.log 2>&1 || (tail -20 build/eco/eco_vt.log; exit 1)
+	@$(call keep_log,build/eco/eco_vt_apply.log)
+	$(OPENROAD) flow/eco_vt_apply.tcl > build/eco/eco_vt_apply.log 2>&1 || (tail -20 build/eco/eco_vt_apply.log; exit 1)
 
 build/final/bpf_core.odb: build/final/inputs.sha
 	@$(call keep_log,build/final/final.log)
