@@ -750,5 +750,17 @@ setup slack at SS from -6.6 to -4.0 ps with the flow constraints (the last
 path, in the issue select, had no RVT cell left), and after the 25 ps ECO
 from -17.6 to 0.0 ps.
 
+The same session makes the driver of any pin over its transition limit LVT,
+which drives harder with the same pins: after the 25 ps ECO one scan-enable
+pin of a register-file row gate read 321.4 ps against 320 ps behind an RVT
+BUFx2, and its LVT twin brought it under the limit. Last, the leaf clock
+buffer of each register whose input path is still within 10 ps of zero
+becomes RVT, which delays that register's clock by a few ps with the same
+pins (useful skew). A swap stays only if the worst setup slack at SS rises
+and the worst hold slack at either corner does not fall. After the 25 ps ECO
+two leaf buffers of the gated ``lsu_clk`` branch, which captures the issue
+select's operand registers, took the worst setup slack from +0.01 to +6.0 ps
+with the flow constraints, hold unchanged at +6.2 ps at FF.
+
 Every input and output port that switches, clocks aside, gets a buffer right
 after placement, so that no port meets logic directly.

@@ -42,6 +42,73 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10 -max_passes 50 -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
+slack_line $report "after setup swaps"
+
+# Transition: the driver of each pin over its limit becomes LVT, which drives harder with the same pins. After
+# the ECO of route run 05 one scan-enable pin of the register file's row gates read 321.4 ps against 320 ps,
+# behind an RVT BUFx2.
+proc slew_violators {} {
+  set pins {}
+  report_check_types -max_slew -violators > $::out/slew.rpt
+  set channel [open $::out/slew.rpt]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+foreach pin_name [slew_violators] {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]] }
+  if {$pin eq "NULL"} { error "eco_vt: no pin $pin_name in the design" }
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] ne "output"} continue
+    set cell [get_cells -of_objects $other]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
+    set lvt [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {[llength $lvt] == 0} continue
+    puts "eco_vt: $pin_name over its transition limit: driver [get_full_name $cell] $master to LVT"
+    replace_cell $cell [lindex $lvt 0]
+  }
+}
+set left [llength [slew_violators]]
+puts $report "pins over their transition limit after the swaps: $left"
+
+# Useful skew: the leaf clock buffer of a register whose input path is still within the margin becomes RVT, which
+# delays that register's clock by a few ps with the same pins. A swap stays only if the worst setup slack at SS
+# rises and the worst hold slack at either corner does not fall.
+proc worst {corner kind} { sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind] }
+set leaves {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 10] {
+  set end [get_property $path endpoint]
+  set clock_pin [sta::find_pin "[get_full_name [get_cells -of_objects $end]]/CLK"]
+  if {$clock_pin eq "NULL"} continue
+  foreach other [get_pins -of_objects [get_nets -of_objects $clock_pin]] {
+    if {[get_property $other direction] ne "output"} continue
+    set cell [get_cells -of_objects $other]
+    if {[regexp {^BUF.*_ASAP7_75t_L$} [get_property $cell ref_name]] && [lsearch -exact $leaves [get_full_name $cell]] < 0} {
+      lappend leaves [get_full_name $cell]
+    }
+  }
+}
+foreach name $leaves {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  set rvt [get_lib_cells -quiet */[regsub {_L$} $master _R]]
+  if {[llength $rvt] == 0} continue
+  set setup0 [worst slow max]
+  set hold0 [expr {min([worst slow min], [worst fast min])}]
+  replace_cell $cell [lindex $rvt 0]
+  set setup1 [worst slow max]
+  set hold1 [expr {min([worst slow min], [worst fast min])}]
+  if {$setup1 > $setup0 && $hold1 >= $hold0} {
+    puts "eco_vt: leaf $name $master to RVT: setup WNS [format %.2f $setup0] to [format %.2f $setup1] ps, hold WNS [format %.2f $hold0] to [format %.2f $hold1] ps"
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+}
 
 # Every change must be a swap between flavours of one cell: anything else fails the stage.
 set swaps 0
