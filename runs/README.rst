@@ -159,3 +159,13 @@ estimated parasitics; routed figures use extracted ones.
      - 0 (routed), DRC passes
      - 66,354 with 6,010 taps
      - 36,028
+   * - route-05
+     - 71c0abd to 3a6ffab, 10 threads, fresh clone
+     - detailed route; routed ECO with a full detailed route; Vt swap; whole sign-off run SIGNOFF PASS
+     - +6.0
+     - 0
+     - +6.2
+     - 0
+     - 0 (routed), DRC passes
+     - 66,362 with 6,010 taps
+     - 36,028

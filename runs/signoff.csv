@@ -3,16 +3,16 @@ bpf_core,bench_alu_use_cycles,1
 bpf_core,bench_filter_cycles,48
 bpf_core,bench_load_use_cycles,3
 bpf_core,bench_mispredict_cycles,6
-bpf_core,cell_area_um2,8836.59
+bpf_core,cell_area_um2,8841.36
 bpf_core,core_area_um2,36027.8
 bpf_core,die_area_um2,37686.5
 bpf_core,excepted_endpoints,8
 bpf_core,exceptions,6
-bpf_core,hold_slack_ns,0.004631
+bpf_core,hold_slack_ns,0.006152
 bpf_core,max_delays_ns,4.6
 bpf_core,period_ns,1.2047
-bpf_core,power_mw,110.203
-bpf_core,setup_slack_ns,-0.025271
+bpf_core,power_mw,110.215
+bpf_core,setup_slack_ns,0.005996
 bpf_core,synth_cells,58666
 bpf_core,timed_endpoints,33794
-bpf_core,wire_length_um,537967
+bpf_core,wire_length_um,538027
