@@ -8,13 +8,11 @@ cache through the north edge, and is configured and tested through the south
 edge. The chip supplies two clocks and two resets to each copy. All figures
 below are for one copy.
 
-The block is not signed off. Release 1.0 is built from route run 04, and in
-its whole sign-off run setup misses by 25.3 ps at SS on 120 of 16,740
-endpoints and 30 scan-enable pins see a 326.1 ps transition against 320 ps.
-Hold, IR drop, DRC, LVS and equivalence with the RTL pass. The measured
-figures in these notes come from the final views of that run, with extracted
-parasitics. Its routed ECO did not route clean, so those views are the routed
-database without the ECO's repairs.
+The block is signed off. Release 1.1 is built from route run 05, whose whole
+sign-off run ends SIGNOFF PASS: setup +6.0 ps at SS, hold +6.2 ps at FF, and
+no transition, DRC, LVS, equivalence or IR-drop miss. The measured figures in
+these notes come from the final views of that run, with extracted
+parasitics, after its routed ECO and Vt swap.
 
 Outline and pins
 ----------------
@@ -173,11 +171,9 @@ the pins.
    :header-rows: 1
 
    * - figure
-     - route run 04
-   * - static IR drop, VDD
-     - 0.74% (5.19 mV), worst at ``memory.u_slots.g_slot[1].u_odd.ram``
-   * - static IR drop, VSS
-     - 0.80% (5.58 mV), worst at ``memory.u_slots.g_slot[3].u_even.ram``
+     - route run 05
+   * - static IR drop, worst rail
+     - 0.80% (5.58 mV), at the packet slot macros
    * - power on the benchmark workload at TT
      - 110.2 mW, an estimate, since the SRAM views are typical only
 
@@ -224,34 +220,34 @@ the registers, midway between early and late arrival.
      - port registers
    * - ``clk_core``
      - SS
-     - 261.5 ps
-     - 248.5 to 299.4 ps over 539 registers
+     - 261.3 ps
+     - 248.2 to 298.6 ps over 539 registers
    * - ``clk_core``
      - TT
-     - 195.0 ps
+     - 194.6 ps
      - not measured
    * - ``clk_core``
      - FF
-     - 159.3 ps
-     - 151.0 to 184.9 ps
+     - 158.9 ps
+     - 150.6 to 184.1 ps
    * - ``clk_cfg``
      - SS
-     - 282.1 ps
-     - 278.3 to 287.4 ps over 109 registers
+     - 264.6 ps
+     - 260.8 to 269.9 ps over 109 registers
    * - ``clk_cfg``
      - TT
-     - 205.3 ps
+     - 192.6 ps
      - not measured
    * - ``clk_cfg``
      - FF
-     - 161.1 ps
-     - 156.6 to 166.4 ps
+     - 151.4 ps
+     - 146.8 to 156.7 ps
 
-These are figures of route run 04. The means come from its sign-off run, and
+These are figures of route run 05. The means come from its sign-off run, and
 the port registers from the layout's clock check, which measures only SS and
 FF. The TT model includes the tree's delay at TT in its arcs. The port
-registers of ``clk_core`` lie within 37.9 ps of the mean at SS. The plan was
-an insertion delay under 300 ps, and route run 04 meets it with 0.6 ps to
+registers of ``clk_core`` lie within 37.3 ps of the mean at SS. The plan was
+an insertion delay under 300 ps, and route run 05 meets it with 1.4 ps to
 spare. It is the first routed run whose ``clk_core`` tree has BUFx16f at its
 root and on its trunk, which lowered the estimated mean at SS by 32.6 ps on
 one placement.
@@ -264,11 +260,11 @@ therefore put a chain of ``BUFx2_ASAP7_75t_L`` buffers right behind the
 ``clk_cfg`` pin and choose its length so that the two means match at SS and
 FF. The tree stage sets the length on estimated wires, and the routed ECO
 measures both means again on the extracted parasitics and takes buffers out
-of the chain, or adds them. In route run 04 the routed database had 10
-buffers in the chain. The ECO took one out, but its route did not finish
-clean, so the final views keep the chain untuned. There ``clk_cfg`` arrives
-20.6 ps after ``clk_core`` at SS (means of 282.1 and 261.5 ps) and 1.8 ps
-after it at FF (161.1 and 159.3 ps), and the crossing paths see that
+of the chain, or adds them. In route run 05 the routed database had 10
+buffers in the chain and the ECO took one out. In the final views
+``clk_cfg`` arrives 3.3 ps after ``clk_core`` at SS (means of 264.6 and
+261.3 ps) and 7.5 ps before it at FF (151.4 and 158.9 ps); one buffer of the
+chain is worth 19.2 ps at SS and 10.5 ps at FF. The crossing paths see that
 difference as skew in the slacks below. The top must not delay or advance
 ``clk_cfg`` to make up for the short tree, since the block already does.
 It only aligns the edges at the two pins.
@@ -414,7 +410,7 @@ For example, if the dispatcher holds ``verdict_ready`` low, the copy finishes
 its current program and holds that verdict. It then takes packets into its
 three other slots, and ``pkt_tready`` stays low from then until the held
 verdict is taken. On the benchmark filter ``verdict_valid`` rises 48 cycles
-after the last beat of a packet is accepted (route run 04).
+after the last beat of a packet is accepted (route run 05).
 
 The map memory sees at most one refill request at a time. ``map_req_valid``
 and ``map_req_addr`` hold until ``map_req_ready``, and the copy then holds
@@ -426,8 +422,8 @@ Margins for flat timing
 Hold repair after the tree and after global routing aims at 10 ps over the
 8 ps hold uncertainty, because detailed routing moves fast-corner hold by a
 few ps. The routed ECO then repairs the last misses with a margin of 3 ps.
-The final views of route run 04 have no routed ECO, and their worst hold
-path keeps 4.6 ps over the 8 ps uncertainty at FF, in both modes.
+In the final views of route run 05 the worst hold path keeps 6.2 ps over
+the 8 ps uncertainty at FF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -440,25 +436,25 @@ path keeps 4.6 ps over the 8 ps uncertainty at FF, in both modes.
      - FF setup
      - FF hold
    * - ``func``
-     - -25.3 ps
-     - +11.7 ps
-     - +210.2 ps
-     - +13.3 ps
-     - +296.0 ps
-     - +4.6 ps
+     - +6.0 ps
+     - +14.2 ps
+     - +211.8 ps
+     - +14.7 ps
+     - +296.3 ps
+     - +6.2 ps
    * - ``shift``
-     - +3,896.1 ps
-     - +11.7 ps
-     - +3,929.1 ps
-     - +13.3 ps
-     - +3,947.4 ps
-     - +4.6 ps
+     - +3,896.9 ps
+     - +14.2 ps
+     - +3,929.7 ps
+     - +14.7 ps
+     - +3,947.9 ps
+     - +6.2 ps
 
-These are the worst slacks of route run 04 by mode and corner. A top that
+These are the worst slacks of route run 05 by mode and corner. A top that
 times the copies flat, from the netlist and the SPEF, with 8 ps of hold
 uncertainty and the same derates sees the same margins inside each copy.
 Anything that the top adds on the block's clock paths beyond that, as more
-uncertainty or a larger derate, comes out of the 4.6 ps, and the hold misses
+uncertainty or a larger derate, comes out of the 6.2 ps, and the hold misses
 it causes lie inside the block, where the top cannot repair them. At the
 ports the inputs must not change before the block's mean clock arrival, and
 the outputs change no earlier than 8 ps after it.
@@ -491,7 +487,7 @@ them on ``clk_core``. No chain mixes clocks, so none needs a lockup latch.
 The second stage of each reset synchronizer follows its first stage in the
 chain, and no chain ends on a first stage. The shift simulation of the final
 netlist (``make scan-sim``, part of ``make own-checks``) prints the inversions
-of each chain, which the test patterns must follow, and in route run 04 it
+of each chain, which the test patterns must follow, and in route run 05 it
 passed on all 8 chains.
 
 In shift both clocks run at 100 MHz with rising edges aligned and
@@ -580,4 +576,4 @@ constraints. When using the models, note the following.
   OpenSTA takes the block's clock tree off its clock-to-output arcs but not
   off its setup and hold arcs.
 
-No SLVT cell is used at any stage, and route run 04 has none in its GDS.
+No SLVT cell is used at any stage, and route run 05 has none in its GDS.
