@@ -11,11 +11,12 @@ ASAP7 without SLVT cells at 830.08 MHz.
 
 The design is **signed off**. Route run 05, built from a fresh clone on 10
 threads, ends its whole sign-off run with `SIGNOFF PASS bpf_core: 28 passed`
-(`make signoff SIGNOFF_ARGS=--record` at commit 3a6ffab, tagged `v1.1`), and
-every one of the project's own checks passes in the same `make signoff`:
+(`make signoff SIGNOFF_ARGS=--record` at commit 3a6ffab, tagged `v1.1`):
 setup +6.0 ps at SS, hold +6.2 ps at FF, no transition or capacitance miss,
-DRC, LVS, equivalence with the RTL, IR drop, routing, the bench on RTL and
-netlists, coverage and mutants (26 of 30). The pending list is empty.
+and DRC, LVS, equivalence with the RTL, IR drop, routing, the bench on RTL
+and netlists, coverage and mutants (26 of 30) all pass. Every one of the
+project's own checks passes in the same `make signoff`, and the pending list
+is empty.
 
 ![Route run 05](runs/route-05/layout.png)
 
