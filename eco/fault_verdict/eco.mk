@@ -4,6 +4,9 @@
 # design (design/, with its own build folder for synthesis), the layout ECO (eco/) and its final views (final/).
 # The base stages stay as they are, and make rebuilds release 1.1's database with the same stamps.
 FV = build/fault_verdict
+# The layout ECO runs alone at the end of make signoff, so its detailed route takes 14 of the 15 cores. The count is
+# part of its stamp, and its result repeats only at the same count.
+FV_ECO_THREADS ?= 14
 FV_PATCH = eco/fault_verdict/fault_verdict.patch
 FV_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/gen_cases.py tests/cases/* sim/macros/*)) design.json
 
@@ -68,11 +71,11 @@ $(FV_ECO)/bpf_core.spliced.odb: $(FV_ECO)/splice.sha
 
 $(FV_ECO)/inputs.sha: FORCE $(FV_ECO)/bpf_core.spliced.odb
 	$(STAMP) $@ flow/corners.tcl eco/fault_verdict/eco.tcl flow/extract.tcl constraints/bpf_core.flow.sdc \
-	  $(FV_ECO)/bpf_core.spliced.odb --var ECO_THREADS=$(ECO_THREADS)
+	  $(FV_ECO)/bpf_core.spliced.odb --var FV_ECO_THREADS=$(FV_ECO_THREADS)
 
 $(FV_ECO)/bpf_core.eco_routed.odb: $(FV_ECO)/inputs.sha
 	@$(call keep_log,$(FV_ECO)/eco.log)
-	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) eco/fault_verdict/eco.tcl > $(FV_ECO)/eco.log 2>&1 \
+	NUM_THREADS=$(FV_ECO_THREADS) $(OPENROAD) eco/fault_verdict/eco.tcl > $(FV_ECO)/eco.log 2>&1 \
 	  || (tail -20 $(FV_ECO)/eco.log; exit 1)
 	@$(call keep_log,$(FV_ECO)/extract.log)
 	EXTRACT_DB=$(FV_ECO)/bpf_core.eco_routed.odb EXTRACT_SPEF=$(FV_ECO)/bpf_core.eco_routed.spef $(OPENROAD) \
