@@ -83,12 +83,18 @@ $(FV_ECO)/bpf_core.eco_routed.odb: $(FV_ECO)/inputs.sha
 
 $(FV_ECO)/vt.sha: FORCE $(FV_ECO)/bpf_core.eco_routed.odb
 	$(STAMP) $@ flow/corners.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/bpf_core.func.sdc \
-	  constraints/bpf_core.flow.sdc $(FV_ECO)/bpf_core.eco_routed.odb $(FV_ECO)/bpf_core.eco_routed.spef
+	  constraints/bpf_core.flow.sdc eco/fault_verdict/frozen_swaps.py $(FV_ECO)/bpf_core.eco_routed.odb \
+	  $(FV_ECO)/bpf_core.eco_routed.spef
 
+# The base Vt swap stage chooses its swaps in $(FV_ECO)/vt; its useful-skew swaps of leaf clock buffers are left
+# out, since the clock tree is frozen, and the rest are applied.
 $(FV_ECO)/bpf_core.eco.odb: $(FV_ECO)/vt.sha
+	mkdir -p $(FV_ECO)/vt
 	@$(call keep_log,$(FV_ECO)/eco_vt.log)
-	ECO_VT_DB=$(FV_ECO)/bpf_core.eco_routed.odb ECO_VT_SPEF=$(FV_ECO)/bpf_core.eco_routed.spef ECO_VT_OUT=$(FV_ECO) \
+	ECO_VT_DB=$(FV_ECO)/bpf_core.eco_routed.odb ECO_VT_SPEF=$(FV_ECO)/bpf_core.eco_routed.spef ECO_VT_OUT=$(FV_ECO)/vt \
 	  $(OPENROAD) flow/eco_vt.tcl > $(FV_ECO)/eco_vt.log 2>&1 || (tail -20 $(FV_ECO)/eco_vt.log; exit 1)
+	$(PYTHON) eco/fault_verdict/frozen_swaps.py $(FV_ECO)/vt/vt_swaps.txt --out $(FV_ECO)/vt_swaps.txt \
+	  > $(FV_ECO)/frozen_swaps.txt
 	@$(call keep_log,$(FV_ECO)/eco_vt_apply.log)
 	ECO_VT_DB=$(FV_ECO)/bpf_core.eco_routed.odb ECO_VT_OUT=$(FV_ECO) \
 	  $(OPENROAD) flow/eco_vt_apply.tcl > $(FV_ECO)/eco_vt_apply.log 2>&1 || (tail -20 $(FV_ECO)/eco_vt_apply.log; exit 1)
