@@ -37,7 +37,7 @@ early: place
 # the two configurations run one after the other. Every part runs, and the target fails if any fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: final fv-final
+signoff: final fv-synth fv-final
 	status=0; \
 	$(SIGNOFF) run signoff/bpf_core.toml $(SIGNOFF_ARGS) & signoff=$$!; \
 	$(MAKE) views > build/views.log 2>&1 & views=$$!; \
