@@ -208,8 +208,11 @@ change's own targets stay in its own file.
        43 ps against +6.0 ps of margin.
      - The base ECO's recipe: fill removed, new cells padded, a full detailed
        route, extraction, then setup repair by Vt swap on the extracted
-       parasitics. The global routes are made in full, since the incremental
-       ones left 24 new nets without guides.
+       parasitics. The detailed route follows the guides of an incremental
+       global route; only the 24 new nets that it leaves without guides take
+       theirs from a full global route. The signal nets of paths within
+       30 ps of failing at SS keep release 1.1's wires, and the Vt swap
+       leaves the clock tree alone.
      - The ECO's run record: router violations, setup and hold in both modes
        at SS and FF
    * - E3

@@ -951,25 +951,41 @@ placed on free sites with a site of padding on each side. Design repair
 follows, and setup repair by Vt swap only, since the kit's LVT and RVT twins
 share footprint and metal. A first run that also sized cells up moved 60
 cells of the start to wider masters, which their neighbours could not make
-room for, so the stage fails if any cell of the start moves. Every
-wire is destroyed, and the whole design is routed globally and in detail
-again and extracted. The base ECO keeps the guides of untouched nets from an
-incremental global route, but here that left 24 nets of the splice without
-guides, and so without wires, which only sign-off's routing and LVS checks
-found. The stage now routes globally in full and fails on any net of two or
-more pins without guides.
-The base Vt swap stage and the base final stage then run on the ECO's
-databases with their outputs under ``build/fault_verdict``. The full route
-moves the issue select (``queue_head`` to ``xm_data``, all LVT) to -108.8 ps
-at SS before the swaps and -1.5 ps after them, with the flow constraints. A
-useful-skew step that made two LVT buffers of the gated ``lsu_clk`` tree RVT
-took it to +8.2 ps, but it changes the clock tree, which the ECO keeps
-frozen, so it was taken out again. The setup miss stands, and so does a
-``clk_core`` port register at 305.9 ps against the 300 ps bound at SS, since
-the clock nets are routed again too (298.1 ps after the first full route).
-Keeping the global routes of the untouched nets, as the base ECO does, is the
-next thing to try. The sign-off configuration
-``signoff/bpf_core_fault_verdict.toml`` includes the same locked limits, and
-its ``[frozen]`` table holds ports, pins, outline, placement, the clock tree
+room for, so the stage fails if any cell of the start moves.
+
+The design is then routed in detail again from the guides of an incremental
+global route, as in the base ECO: the untouched nets keep the guides that
+release 1.1 was routed from, and the nets that the repair changed get new
+ones. Incremental global routing takes up only the nets that change inside
+its session, so it leaves the nets of spliced cells that legalisation did
+not move without guides (24 nets), and the detailed router leaves a net
+without guides unrouted without a word. Those 24 nets take their guides
+from a full global route, every other net's guides are set back to the
+incremental route's, and the stage fails on any net of two or more pins
+without guides. The signal nets of the start on paths within 30 ps of
+failing at SS (1,195 nets on 210 endpoints) keep their wires from release
+1.1, unless they reach a cell that the splice or the repair added; every
+other wire, the clock nets' among them, is destroyed and routed again. The
+base Vt swap stage follows on the ECO's extracted parasitics, without the
+swaps from LVT to RVT of its useful-skew step, which would change the
+frozen clock tree (``eco/fault_verdict/frozen_swaps.py``), and the base
+final stage writes the ECO's views. Both run with their outputs under
+``build/fault_verdict``.
+
+Each of those choices follows from a run that missed. Fault-verdict run 01
+routed the whole design from a full global route: the issue select
+(``queue_head`` to ``xm_data``, all LVT) fell to -108.8 ps at SS before the
+Vt swaps and -1.5 ps after them, and a ``clk_core`` port register's clock
+insertion rose to 305.9 ps against the 300 ps bound at SS. Routed from the
+kept guides, the clock insertion came back to 297.5 ps, but the same path
+was still -1.9 ps after the swaps: stage by stage it was release 1.1's path,
+each cell 0.5 to 1 ps slower on new wires. With the wires of the paths near
+failing kept, setup at SS reached +3.1 ps after the setup swaps (fault-verdict
+run 02). A useful-skew step that made ``lsu_clk`` leaf buffers RVT reached
++4.9 ps in run 02 and +8.2 ps in run 01, but it changes the clock tree,
+which the ECO keeps frozen.
+
+The sign-off configuration ``signoff/bpf_core_fault_verdict.toml`` includes
+the same locked limits, and its ``[frozen]`` table holds ports, pins, outline, placement, the clock tree
 apart from the new leaf and its registers, and M8, M9 and their vias against
 release 1.1's final database.

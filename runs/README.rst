@@ -179,3 +179,13 @@ estimated parasitics; routed figures use extracted ones.
      - 0 (routed), DRC passes
      - 66,703 with 6,010 taps
      - 36,028
+   * - fault-verdict-02
+     - eb6d1e5 to 0ad3a4d, layout ECO on 14 threads, development build on route run 05's base stages
+     - release 1.2 ECO routed from release 1.1's guides, with its wires kept on paths within 30 ps at SS, Vt swap without useful skew; its whole sign-off run SIGNOFF PASS
+     - +3.1
+     - 0
+     - +1.8
+     - 0
+     - 0 (routed), DRC passes
+     - 66,703 with 6,010 taps
+     - 36,028

@@ -18,13 +18,13 @@ and netlists, coverage and mutants (26 of 30) all pass. Every one of the
 project's own checks passes in the same `make signoff`.
 
 Release 1.2 adds the FAULT_VERDICT register and a new ID, made as an ECO on
-release 1.1's final database, and is **not signed off**. Its sign-off
+release 1.1's final database, and is **not signed off** yet. Its sign-off
 configuration (`signoff/bpf_core_fault_verdict.toml`) ends
-`SIGNOFF FAIL bpf_core_fault_verdict (not signed off): 28 passed; failed: slack`
-in fault-verdict run 01, built in the development build, on one endpoint
-1.5 ps short at SS, which `signoff/pending` lists. The uninterrupted
-`make signoff` from a fresh clone at one release commit, which signs off
-both configurations, has not been run, and release 1.2 has no release commit.
+`SIGNOFF PASS bpf_core_fault_verdict: 30 passed` in fault-verdict run 02,
+made in the development build: setup +3.1 ps at SS, hold +1.8 ps at FF, and
+every own check passes. The uninterrupted `make signoff` from a fresh clone
+at one release commit, which signs off both configurations, has not ended,
+so release 1.2 has no release commit.
 
 ![Route run 05](runs/route-05/layout.png)
 
@@ -49,56 +49,59 @@ release 1.1's database with the same stamps. One patch,
 changes, and make applies it to a copy under `build/fault_verdict`, where the
 copy's own synthesis runs. The difference between the two releases is written
 by hand (`eco/fault_verdict/patch.v`), mapped, and spliced into the final
-database with every existing cell kept in its place, and the whole design is
-routed again (specification, Fault-verdict ECO). `make fv-final` builds the
+database with every existing cell kept in its place. The design is routed
+again from the guides that release 1.1 was routed from, with the wires of
+release 1.1 kept on the signal nets of paths within 30 ps of failing at SS,
+and the base Vt swap stage follows without its useful-skew swaps, since the
+clock tree is frozen (specification, Fault-verdict ECO). `make fv-final` builds the
 ECO's final views under `build/fault_verdict/design/build/final`, and
 `make signoff` signs off both configurations, release 1.1's first.
 
-Fault-verdict run 01 ([record](runs/fault-verdict-01/record.rst)) gives the
-figures below, from the ECO's sign-off run, its hand-off views and its own
-checks. The run was made in the development build on 10 threads, with
-scripts that moved on between its stages, and is not the release run.
+Fault-verdict run 02 ([record](runs/fault-verdict-02/record.rst)), made in
+the development build, gives the figures below from the ECO's whole sign-off
+run and its own checks; its hand-off views were not made. Fault-verdict run 01
+([record](runs/fault-verdict-01/record.rst)), which routed the whole design
+from a full global route in the development build, missed setup by 1.5 ps
+at SS and the clock insertion bound by 5.9 ps.
 
-![Fault-verdict run 01](runs/fault-verdict-01/layout.png)
+![Fault-verdict run 02](runs/fault-verdict-02/layout.png)
 
-Fault-verdict run 01: the ECO's cells in magenta, the rest as in route run 05.
+Fault-verdict run 02: the ECO's cells in magenta, the rest as in route run 05.
 
-| figure | release 1.1 (route run 05) | fault-verdict run 01 |
+| figure | release 1.1 (route run 05) | fault-verdict run 02 |
 |---|---|---|
 | cells added | n/a | 341 (goal at most 400) |
 | cells removed | n/a | 0 |
-| cells resized (Vt swaps) | n/a | 277 |
+| cells resized (Vt swaps) | n/a | 284 |
 | cells moved | n/a | 0 (goal at most 0) |
-| nets rerouted | n/a | 49,484 |
+| nets rerouted | n/a | 51,952 |
 | router violations | 0 | 0 |
-| setup, `func` at SS | +6.0 ps | -1.5 ps |
-| hold, `func` at SS | +14.2 ps | +20.6 ps |
-| setup, `func` at TT | +211.8 ps | +215.6 ps |
-| hold, `func` at TT | +14.7 ps | +13.0 ps |
-| setup, `func` at FF | +296.3 ps | +300.2 ps |
-| hold, `func` at FF | +6.2 ps | +4.0 ps |
-| setup, `shift` at SS | +3896.9 ps | +3896.3 ps |
-| hold, `shift` at SS | +14.2 ps | +20.6 ps |
-| setup, `shift` at TT | +3929.7 ps | +3929.1 ps |
-| hold, `shift` at TT | +14.7 ps | +13.0 ps |
-| setup, `shift` at FF | +3947.9 ps | +3947.9 ps |
-| hold, `shift` at FF | +6.2 ps | +4.0 ps |
+| setup, `func` at SS | +6.0 ps | +3.1 ps |
+| hold, `func` at SS | +14.2 ps | +14.9 ps |
+| setup, `func` at TT | +211.8 ps | +212.6 ps |
+| hold, `func` at TT | +14.7 ps | +14.0 ps |
+| setup, `func` at FF | +296.3 ps | +297.8 ps |
+| hold, `func` at FF | +6.2 ps | +1.8 ps |
+| setup, `shift` at SS | +3896.9 ps | +3898.5 ps |
+| hold, `shift` at SS | +14.2 ps | +14.9 ps |
+| setup, `shift` at TT | +3929.7 ps | +3931.0 ps |
+| hold, `shift` at TT | +14.7 ps | +14.0 ps |
+| setup, `shift` at FF | +3947.9 ps | +3948.8 ps |
+| hold, `shift` at FF | +6.2 ps | +1.8 ps |
 | placed cells | 66,362 | 66,703 |
 | utilization | 56.3% | 56.5% |
-| wire length | 538,027 um | 551,025 um |
+| wire length | 538,027 um | 549,198 um |
 | power on the workload, TT | 110.2 mW | 110.3 mW |
 | IR drop | 0.80% | 0.80% |
 
-Every other check of the ECO's sign-off run passes, the frozen placement,
-clock tree and top metal among them, and equivalence proves the spliced
-netlist against the resynthesized patched RTL. The bench adds
-`test=fault_verdict` (each fault kind, the write rule, both resets, the ID)
-to the twelve runs, in place of `test=reset_both`, which `test=reset_core`
-now holds, and coverage and mutants keep their bars. The own checks of the
-ECO's views pass apart from the clock check: a `clk_core` port register reads
-305.9 ps against 300 ps at SS after the ECO's second route of the clock nets.
-Both misses come from routing the whole design again with fresh global
-routes (specification, Fault-verdict ECO).
+Every check of the ECO's sign-off run passes, the frozen placement, clock
+tree and top metal among them, and equivalence proves the spliced netlist
+against the resynthesized patched RTL. The bench adds `test=fault_verdict`
+(each fault kind, the write rule, both resets, the ID) to the twelve runs, in
+place of `test=reset_both`, which `test=reset_core` now holds, and coverage
+and mutants keep their bars. The own checks of the ECO's views all pass,
+with the `clk_core` port registers at 248.6 to 297.2 ps at SS. Hold at FF
+falls from +6.2 ps to +1.8 ps; the ECO repairs setup only.
 
 ## Release 1.1
 
@@ -170,8 +173,7 @@ same `make signoff`.
 
 The spread of 50.4 ps over the `clk_core` port registers at SS is reported by
 the own clock check and not judged; sign-off measures port skew from the
-tree's mean (37.3 ps) and passes it. `signoff/pending` holds one row, the
-setup miss of release 1.2's fault-verdict run 01.
+tree's mean (37.3 ps) and passes it. `signoff/pending` is empty.
 
 
 ## Layout of the repository
@@ -219,7 +221,7 @@ The rest of the flow and the hand-off views:
 | `make cts grt route eco final` | clock trees, global route, detailed route and fill, the routed ECO (repair, a full detailed route, extraction, then the Vt swap), final views in `build/final/` (database, DEF, netlist, GDS, abstract LEF, SPEF) |
 | `make views` | the hand-off views in `build/views/`, described below |
 | `make signoff` | for release 1.1's configuration and then the fault-verdict ECO's, the whole `signoff run` (every check in modes `func` and `shift` at SS, TT and FF), the hand-off views and the own checks, side by side; it fails if any of them fails |
-| `make fv-design fv-synth fv-eco fv-final` | the patched copy and its cases, its synthesis, the spliced and routed ECO with its Vt swap, and its final views, all under `build/fault_verdict/` |
+| `make fv-design fv-synth fv-eco fv-final` | the patched copy and its cases, its synthesis, the spliced and routed ECO with its Vt swap, and its final views, all under `build/fault_verdict/`; `make signoff` builds all of them |
 | `make fv-views`, `make fv-own-checks` | release 1.2's hand-off views, and the own checks on them, with the base stage stamps checked against their listing from before the ECO |
 | `make own-checks` | the X check and the shift simulation of the final netlist, then `make check-layout` |
 | `make check-layout` | outline, port-register placement, clock insertion delay at the port registers, Vt mix of every stage and of the GDS |
@@ -230,7 +232,8 @@ Each of the project's own checks has a twin on a damaged input that must fail:
 `check-port-arcs-bad`, `check-port-arcs-bad-optimism` and `fv-base-stamps-bad`.
 
 The routed ECO stage has a thread count of its own, `ECO_THREADS` (default
-10). On 10 threads a clean rebuild reaches the routed database in about 75
+10), and so has the fault-verdict layout ECO, `FV_ECO_THREADS` (default 14,
+since it runs alone in `make signoff`). On 10 threads a clean rebuild reaches the routed database in about 75
 minutes, and the routed ECO takes about 55 minutes, at up to 30 GB, so
 nothing else heavy should run beside it (a detailed route beside a sign-off
 run was killed for memory once). The Vt swap after it is a stage of its own
