@@ -200,7 +200,8 @@ change's own targets stay in its own file.
        base from the patched RTL.
      - Everything of the ECO lies under ``build/fault_verdict``. The copy's
        synthesis runs the base script in the copy's own folder.
-     - Base stage stamps before and after the ECO, listed in its run record
+     - Base stage stamps before and after the ECO, listed in the record of
+       fault-verdict run 03
    * - E2
      - high
      - Routing only the changed nets met 658 and 664 router violations and a
@@ -213,28 +214,30 @@ change's own targets stay in its own file.
        theirs from a full global route. The signal nets of paths within
        30 ps of failing at SS keep release 1.1's wires, and the Vt swap
        leaves the clock tree alone.
-     - The ECO's run record: router violations, setup and hold in both modes
-       at SS and FF
+     - The record of fault-verdict run 03: router violations, setup and
+       hold in both modes at SS, TT and FF
    * - E3
      - medium
      - Copying whole fan-in cones passes the 400-cell goal before mapping.
      - Only the difference is spliced (``eco/fault_verdict/patch.v``), and
        equivalence with the resynthesized patched netlist proves it.
-     - ``[frozen]`` figures and ``equiv`` of the ECO's sign-off run
+     - ``[frozen]`` figures and ``equiv`` of the ECO's sign-off run in
+       fault-verdict run 03
    * - E4
      - medium
      - 32 new flops on existing ``clk_core`` leaves double their load, so
        their registers are clocked later at FF and hold into them falls.
      - A new leaf buffer of their own, on the parent of the leaf that clocks
        ``ctrl.xfer_rdata[16]``. Setup is repaired over the whole design.
-     - Hold at FF in both modes and the own clock check of the ECO's
-       sign-off run
+     - Hold at FF in both modes and the own clock check of fault-verdict
+       run 03
    * - E5
      - medium
      - ``[frozen]`` placement fails on the dead gates that an ECO removes.
      - The patch keeps every existing gate and removes none, so ``except``
        lists only the new leaf and its registers, under ``clock_tree``.
-     - ``frozen`` of the ECO's sign-off run (cells removed: 0)
+     - ``frozen`` of the ECO's sign-off run in fault-verdict run 03 (cells
+       removed: 0)
    * - E6
      - high
      - A programmable verdict for every fault breaks the drop verdict of a

@@ -189,3 +189,13 @@ estimated parasitics; routed figures use extracted ones.
      - 0 (routed), DRC passes
      - 66,703 with 6,010 taps
      - 36,028
+   * - fault-verdict-03
+     - cc599a2, fresh clone, one uninterrupted ``make signoff``, default thread counts (layout ECO on 14)
+     - release run of release 1.2: release 1.1 from synthesis, the fault-verdict ECO on its final database, both whole sign-off runs SIGNOFF PASS
+     - +3.1
+     - 0
+     - +1.8
+     - 0
+     - 0 (routed), DRC passes
+     - 66,703 with 6,010 taps
+     - 36,028

@@ -25,11 +25,11 @@ bpf_core_fault_verdict,core_area_um2,36027.8
 bpf_core_fault_verdict,die_area_um2,37686.5
 bpf_core_fault_verdict,excepted_endpoints,8
 bpf_core_fault_verdict,exceptions,6
-bpf_core_fault_verdict,hold_slack_ns,0.003951
+bpf_core_fault_verdict,hold_slack_ns,0.001813
 bpf_core_fault_verdict,max_delays_ns,4.6
 bpf_core_fault_verdict,period_ns,1.2047
-bpf_core_fault_verdict,power_mw,110.287
-bpf_core_fault_verdict,setup_slack_ns,-0.001457
+bpf_core_fault_verdict,power_mw,110.279
+bpf_core_fault_verdict,setup_slack_ns,0.003096
 bpf_core_fault_verdict,synth_cells,58811
 bpf_core_fault_verdict,timed_endpoints,33922
-bpf_core_fault_verdict,wire_length_um,551025
+bpf_core_fault_verdict,wire_length_um,549198

@@ -9,22 +9,20 @@ in order to two ALUs and a load/store pipe, and commits in order from a
 direct-mapped map cache sit in 18 SRAM macros. The block is built flat on
 ASAP7 without SLVT cells at 830.08 MHz.
 
-Release 1.1 is **signed off**. Route run 05, built from a fresh clone on 10
-threads, ends its whole sign-off run with `SIGNOFF PASS bpf_core: 28 passed`
-(`make signoff SIGNOFF_ARGS=--record` at commit 3a6ffab):
-setup +6.0 ps at SS, hold +6.2 ps at FF, no transition or capacitance miss,
-and DRC, LVS, equivalence with the RTL, IR drop, routing, the bench on RTL
-and netlists, coverage and mutants (26 of 30) all pass. Every one of the
-project's own checks passes in the same `make signoff`.
+Release 1.2 is **signed off**. Fault-verdict run 03, one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone at commit cc599a2
+with its default thread counts, ends with `SIGNOFF PASS bpf_core: 28 passed` for release 1.1 and
+`SIGNOFF PASS bpf_core_fault_verdict: 29 passed` for release 1.2, and every one of the project's own checks
+passes on both sets of views. Release 1.2 adds the FAULT_VERDICT register
+and a new ID, made as an ECO on release 1.1's final database: setup
++3.1 ps at SS, hold +1.8 ps at FF, no transition or capacitance
+miss, and DRC, LVS, equivalence with the patched RTL, IR drop, routing, the
+frozen layout of release 1.1, the bench on RTL and netlists, coverage and
+mutants (26 of 30) all pass.
 
-Release 1.2 adds the FAULT_VERDICT register and a new ID, made as an ECO on
-release 1.1's final database, and is **not signed off** yet. Its sign-off
-configuration (`signoff/bpf_core_fault_verdict.toml`) ends
-`SIGNOFF PASS bpf_core_fault_verdict: 30 passed` in fault-verdict run 02,
-made in the development build: setup +3.1 ps at SS, hold +1.8 ps at FF, and
-every own check passes. The uninterrupted `make signoff` from a fresh clone
-at one release commit, which signs off both configurations, has not ended,
-so release 1.2 has no release commit.
+Release 1.1 (commit 3a6ffab) is the previous signed-off release. The same
+run builds it again from synthesis and signs it off: setup +6.0 ps
+at SS and hold +6.2 ps at FF, as in route run 05.
 
 ![Route run 05](runs/route-05/layout.png)
 
@@ -57,18 +55,20 @@ clock tree is frozen (specification, Fault-verdict ECO). `make fv-final` builds 
 ECO's final views under `build/fault_verdict/design/build/final`, and
 `make signoff` signs off both configurations, release 1.1's first.
 
-Fault-verdict run 02 ([record](runs/fault-verdict-02/record.rst)), made in
-the development build, gives the figures below from the ECO's whole sign-off
-run and its own checks; its hand-off views were not made. Fault-verdict run 01
+Fault-verdict run 03 ([record](runs/fault-verdict-03/record.rst)) is the
+release run, and gives the figures below from the ECO's whole sign-off run,
+its hand-off views and its own checks. Fault-verdict run 02
+([record](runs/fault-verdict-02/record.rst)) found the recipe in the
+development build, after fault-verdict run 01
 ([record](runs/fault-verdict-01/record.rst)), which routed the whole design
-from a full global route in the development build, missed setup by 1.5 ps
-at SS and the clock insertion bound by 5.9 ps.
+from a full global route, had missed setup by 1.5 ps at SS and the clock
+insertion bound by 5.9 ps.
 
-![Fault-verdict run 02](runs/fault-verdict-02/layout.png)
+![Fault-verdict run 03](runs/fault-verdict-03/layout.png)
 
-Fault-verdict run 02: the ECO's cells in magenta, the rest as in route run 05.
+Fault-verdict run 03: the ECO's cells in magenta, the rest as in route run 05.
 
-| figure | release 1.1 (route run 05) | fault-verdict run 02 |
+| figure | release 1.1 (route run 05) | fault-verdict run 03 |
 |---|---|---|
 | cells added | n/a | 341 (goal at most 400) |
 | cells removed | n/a | 0 |
@@ -99,13 +99,15 @@ tree and top metal among them, and equivalence proves the spliced netlist
 against the resynthesized patched RTL. The bench adds `test=fault_verdict`
 (each fault kind, the write rule, both resets, the ID) to the twelve runs, in
 place of `test=reset_both`, which `test=reset_core` now holds, and coverage
-and mutants keep their bars. The own checks of the ECO's views all pass,
-with the `clk_core` port registers at 248.6 to 297.2 ps at SS. Hold at FF
-falls from +6.2 ps to +1.8 ps; the ECO repairs setup only.
+and mutants keep their bars. The hand-off views are all written, with the
+abstract check and the port-arc table passing, and the own checks of the
+ECO's views all pass, with the `clk_core` port registers at 248.6 to 297.2 ps at
+SS. Hold at FF falls from +6.2 ps to +1.8 ps; the ECO repairs setup
+only.
 
 ## Release 1.1
 
-Release 1.1 is commit 3a6ffab and is the signed-off release. Its figures
+Release 1.1 is commit 3a6ffab, the previous signed-off release. Its figures
 come from route run 05 ([record](runs/route-05/record.rst)), made in a fresh
 clone with `build/` linked to an empty folder outside it, on 10 threads
 (`NUM_THREADS=10`, `ECO_THREADS=10`). The clone was moved forward between
@@ -115,8 +117,9 @@ redoes no stage. Wall time on the 15-core machine: synthesis to global
 routing 23 minutes, detailed routing 51 (26 GB), the routed ECO 55 (a full
 detailed route, 29 GB), extraction and the Vt swap 5, final views 3, and the
 sign-off run with the hand-off views and the own checks side by side 18,
-about two and a half hours in all. The README, the run table and
-`runs/signoff.csv` come from that sign-off run.
+about two and a half hours in all. Fault-verdict run 03 built release 1.1
+again from synthesis in a fresh clone and got the same slack, and the
+README, the run table and `runs/signoff.csv` now come from that run.
 
 Release 1.0 (commit 981b6b5) came from route run 04 without its
 routed ECO and is not signed off: setup missed by 25.3 ps at SS and 30
@@ -141,39 +144,40 @@ sign-off run:
 
 ## Targets and results
 
-Bench figures and layout figures come from the whole sign-off run of route
-run 05 on its final views, with extracted parasitics. The outline,
-port-register and clock figures come from the project's own checks in the
-same `make signoff`.
+Bench figures and layout figures come from the whole sign-off run of
+release 1.2 in fault-verdict run 03, on the ECO's final views with extracted
+parasitics. The outline, port-register and clock figures come from the
+project's own checks on those views in the same `make signoff`. Release
+1.1's figures are in route run 05's record.
 
-| target | specification | measured (route run 05) | status |
+| target | specification | measured (fault-verdict run 03) | status |
 |---|---|---|---|
-| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS +6.0 ps at SS, no failing endpoint of 33,794 timed | met |
-| hold, both modes | no negative slack at SS and FF | +6.2 ps at FF, +14.2 ps at SS | met |
-| scan shift | 100 MHz | setup +3,897 ps at SS, hold +6.2 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
+| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS +3.1 ps at SS, no failing endpoint of 33,922 timed | met |
+| hold, both modes | no negative slack at SS and FF | +1.8 ps at FF, +14.9 ps at SS | met |
+| scan shift | 100 MHz | setup +3,899 ps at SS, hold +1.8 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
 | benchmark filter, slot ready to verdict | at most 56 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
 | ALU to dependent ALU | 1 cycle | 1 | met |
-| size | 58,666 cells after synthesis at `PHYS_REGS` 20 (specification, Size) | 58,666 after synthesis, 66,362 in the final layout (fill aside) | met |
+| size | 58,666 cells after synthesis at `PHYS_REGS` 20 (specification, Size) | 58,811 after synthesis of the patched RTL, 66,703 in the final layout (fill aside) | met |
 | macros | 18 | 18 | met |
-| utilization, aspect ratio, die area | 56%, 1.0 to 1.3, 37,600 to 37,700 um2 | 56.3%, 1.0 (189.81 x 189.81 um core), 37,686 um2 | met |
-| SLVT instances | none at any stage | 0 at every stage and in the GDS (49.9% LVT with fill) | met |
+| utilization, aspect ratio, die area | 56%, 1.0 to 1.3, 37,600 to 37,700 um2 | 56.5%, 1.0 (189.81 x 189.81 um core), 37,686 um2 | met |
+| SLVT instances | none at any stage | 0 at every stage and in the GDS (50.18% LVT with fill) | met |
 | layers | signals M1 to M7, supply on M8 and M9 | signals on M2 to M7; no router, DRC or LVS error | met |
 | static IR drop | 2% per rail, from the M9 supply pins | 0.80% (5.58 mV) at the worst rail | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit at any corner in either mode | met |
-| clock insertion, skew at port registers | under 300 ps, within 30 ps | `clk_core` port registers at 248.2 to 298.6 ps at SS, `clk_cfg` at 260.8 to 269.9 ps; sign-off port skew 37.3 ps from the mean, which its clocks check passes | insertion met |
-| `clk_cfg` latency against `clk_core` | matched at SS and FF | means 264.6 against 261.3 ps at SS and 151.4 against 158.9 ps at FF: 3.3 ps later at SS, 7.5 ps earlier at FF | within one step of the root chain (19.2 ps at SS, 10.5 ps at FF) |
-| port registers | within half the core's depth from their pins | every group within it, deepest 85.4 um (packet and verdict) against 94.9 um | met |
-| four-state outputs after reset | no X on control outputs | none on the synthesized and the final netlist (`make xcheck`) | met |
-| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; 97.4% lines, 96.8% branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control, in the whole run | met |
-| equivalence, final netlist against RTL and synthesis | proved | every register and output proved against the synthesized netlist; against the RTL 24,345 of 24,403 compare points proved, the rest equal in 20,000 random cycles | met |
-| power on the workload | | 110.2 mW at TT (typical SRAM views, an estimate) | reported |
+| clock insertion, skew at port registers | under 300 ps, within 30 ps | `clk_core` port registers at 248.6 to 297.2 ps at SS, `clk_cfg` at 261.1 to 270.8 ps; 35.1 ps from the tree's mean at most, and sign-off's clocks check passes | insertion met |
+| `clk_cfg` latency against `clk_core` | matched at SS and FF | means 265.0 against 262.1 ps at SS and 151.6 against 159.5 ps at FF: 2.9 ps later at SS, 7.9 ps earlier at FF | within one step of the root chain (19.2 ps at SS, 10.5 ps at FF) |
+| port registers | within half the core's depth from their pins | every group within it, deepest 85.4 um against 94.9 um | met |
+| four-state outputs after reset | no X on control outputs | none on the ECO's final netlist (`make fv-own-checks`) | met |
+| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; 97.5% lines, 96.9% branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control, in the whole run | met |
+| equivalence, final netlist against RTL and synthesis | proved | every register and output proved against the resynthesized patched netlist; against the patched RTL 24,441 of 24,499 compare points proved, the rest equal in 20,000 random cycles | met |
+| power on the workload |  | 110.3 mW at TT (typical SRAM views, an estimate) | reported |
 
-The spread of 50.4 ps over the `clk_core` port registers at SS is reported by
-the own clock check and not judged; sign-off measures port skew from the
-tree's mean (37.3 ps) and passes it. `signoff/pending` is empty.
+The spread of 48.6 ps over the `clk_core` port registers at SS is
+reported by the own clock check and not judged; sign-off measures port skew
+from the tree's mean and passes it. `signoff/pending` is empty.
 
 
 ## Layout of the repository
