@@ -32,7 +32,8 @@ fill in grey).
 
 ## Release 1.2
 
-Release 1.2 adds FAULT_VERDICT at 0x0018. A program ended by an access fault,
+Release 1.2 is commit cc599a2, signed off by fault-verdict run 03. It adds
+FAULT_VERDICT at 0x0018. A program ended by an access fault,
 the instruction limit or a jump outside the program returns its value,
 zero-extended to 64 bits, where release 1.1 returns 0, and a window fault
 still returns 0. The register resets to 0 with the core, takes a write only
