@@ -8,11 +8,14 @@ cache through the north edge, and is configured and tested through the south
 edge. The chip supplies two clocks and two resets to each copy. All figures
 below are for one copy.
 
-The block is signed off. Release 1.1 is built from route run 05, whose whole
-sign-off run ends SIGNOFF PASS: setup +6.0 ps at SS, hold +6.2 ps at FF, and
-no transition, DRC, LVS, equivalence or IR-drop miss. The measured figures in
-these notes come from the final views of that run, with extracted
-parasitics, after its routed ECO and Vt swap.
+The block is signed off. Release 1.2 is built from fault-verdict run 03, which
+makes the fault-verdict ECO on the final database of release 1.1. Its whole
+sign-off run ends SIGNOFF PASS with setup +3.1 ps at SS and hold +1.8 ps at
+FF, and with no transition, DRC, LVS, equivalence or IR-drop miss. The
+measured figures in these notes come from the final views of that run, with
+extracted parasitics, after its layout ECO and Vt swap, except where route
+run 05 is named. Route run 05 built release 1.1, whose clock tree release 1.2
+keeps apart from the new leaf of its 32 FAULT_VERDICT registers.
 
 Outline and pins
 ----------------
@@ -171,13 +174,14 @@ the pins.
    :header-rows: 1
 
    * - figure
-     - route run 05
+     - fault-verdict run 03
    * - static IR drop, worst rail
-     - 0.80% (5.58 mV), at the packet slot macros
+     - 0.80%
    * - power on the benchmark workload at TT
-     - 110.2 mW, an estimate, since the SRAM views are typical only
+     - 110.3 mW, an estimate, since the SRAM views are typical only
 
-The worst drop lies at the packet slot macros on the west edge.
+In route run 05 the worst drop lies at the packet slot macros on the west
+edge.
 
 Clocks
 ------
@@ -221,7 +225,7 @@ the registers, midway between early and late arrival.
    * - ``clk_core``
      - SS
      - 261.3 ps
-     - 248.2 to 298.6 ps over 539 registers
+     - 248.6 to 297.2 ps
    * - ``clk_core``
      - TT
      - 194.6 ps
@@ -233,7 +237,7 @@ the registers, midway between early and late arrival.
    * - ``clk_cfg``
      - SS
      - 264.6 ps
-     - 260.8 to 269.9 ps over 109 registers
+     - 261.1 to 270.8 ps
    * - ``clk_cfg``
      - TT
      - 192.6 ps
@@ -243,14 +247,14 @@ the registers, midway between early and late arrival.
      - 151.4 ps
      - 146.8 to 156.7 ps
 
-These are figures of route run 05. The means come from its sign-off run, and
-the port registers from the layout's clock check, which measures only SS and
-FF. The TT model includes the tree's delay at TT in its arcs. The port
-registers of ``clk_core`` lie within 37.3 ps of the mean at SS. The plan was
-an insertion delay under 300 ps, and route run 05 meets it with 1.4 ps to
-spare. It is the first routed run whose ``clk_core`` tree has BUFx16f at its
-root and on its trunk, which lowered the estimated mean at SS by 32.6 ps on
-one placement.
+The port registers at SS are figures of fault-verdict run 03, from the
+layout's clock check, which measures only SS and FF. The means, from the
+sign-off run, and the port registers at FF are figures of route run 05, where
+the port registers of ``clk_core`` lie within 37.3 ps of the mean at SS. The
+TT model includes the tree's delay at TT in its arcs. The plan was an
+insertion delay under 300 ps, and fault-verdict run 03 meets it with 2.8 ps
+to spare. The ``clk_core`` tree has BUFx16f at its root and on its trunk,
+which lowered the estimated mean at SS by 32.6 ps on one placement.
 
 ``clk_cfg`` clocks only 287 flops, and its tree is far shallower than the
 seven levels of ``clk_core``. Left alone it would clock its registers about
@@ -261,10 +265,11 @@ therefore put a chain of ``BUFx2_ASAP7_75t_L`` buffers right behind the
 FF. The tree stage sets the length on estimated wires, and the routed ECO
 measures both means again on the extracted parasitics and takes buffers out
 of the chain, or adds them. In route run 05 the routed database had 10
-buffers in the chain and the ECO took one out. In the final views
-``clk_cfg`` arrives 3.3 ps after ``clk_core`` at SS (means of 264.6 and
-261.3 ps) and 7.5 ps before it at FF (151.4 and 158.9 ps); one buffer of the
-chain is worth 19.2 ps at SS and 10.5 ps at FF. The crossing paths see that
+buffers in the chain and the ECO took one out, and release 1.2 keeps that
+chain. In the final views of route run 05 ``clk_cfg`` arrives 3.3 ps after
+``clk_core`` at SS (means of 264.6 and 261.3 ps) and 7.5 ps before it at FF
+(151.4 and 158.9 ps); one buffer of the chain is worth 19.2 ps at SS and
+10.5 ps at FF. The crossing paths see that
 difference as skew in the slacks below. The top must not delay or advance
 ``clk_cfg`` to make up for the short tree, since the block already does.
 It only aligns the edges at the two pins.
@@ -302,8 +307,8 @@ order. While only the core is in reset, the configuration registers answer
 and accesses to core registers complete with SLVERR. While only the
 configuration side is in reset, filtering goes on. A chip reset that holds
 both pins low for 16 ``clk_core`` cycles covers both minimums. The core
-leaves reset halted (STATUS reads 0x2) and runs nothing until the host loads
-a program and writes RUN.
+leaves reset halted (STATUS reads 0x2) and runs nothing until the host writes
+RUN. The program store keeps its program over either reset.
 
 During a core reset the ingress, verdict and map ports accept and offer
 nothing, and ``pkt_tready`` is low. A core reset clears the map channel at
@@ -423,7 +428,7 @@ For example, if the dispatcher holds ``verdict_ready`` low, the copy finishes
 its current program and holds that verdict. It then takes packets into its
 three other slots, and ``pkt_tready`` stays low from then until the held
 verdict is taken. On the benchmark filter ``verdict_valid`` rises 48 cycles
-after the last beat of a packet is accepted (route run 05).
+after the last beat of a packet is accepted (fault-verdict run 03).
 
 The map memory sees at most one refill request at a time. ``map_req_valid``
 and ``map_req_addr`` hold until ``map_req_ready``, and the copy then holds
@@ -435,8 +440,8 @@ Margins for flat timing
 Hold repair after the tree and after global routing aims at 10 ps over the
 8 ps hold uncertainty, because detailed routing moves fast-corner hold by a
 few ps. The routed ECO then repairs the last misses with a margin of 3 ps.
-In the final views of route run 05 the worst hold path keeps 6.2 ps over
-the 8 ps uncertainty at FF, in both modes.
+In the final views of fault-verdict run 03 the worst hold path keeps 1.8 ps
+over the 8 ps uncertainty at FF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -449,25 +454,25 @@ the 8 ps uncertainty at FF, in both modes.
      - FF setup
      - FF hold
    * - ``func``
-     - +6.0 ps
-     - +14.2 ps
-     - +211.8 ps
-     - +14.7 ps
-     - +296.3 ps
-     - +6.2 ps
+     - +3.1 ps
+     - +14.9 ps
+     - +212.6 ps
+     - +14.0 ps
+     - +297.8 ps
+     - +1.8 ps
    * - ``shift``
-     - +3,896.9 ps
-     - +14.2 ps
-     - +3,929.7 ps
-     - +14.7 ps
-     - +3,947.9 ps
-     - +6.2 ps
+     - +3,898.5 ps
+     - +14.9 ps
+     - +3,931.0 ps
+     - +14.0 ps
+     - +3,948.8 ps
+     - +1.8 ps
 
-These are the worst slacks of route run 05 by mode and corner. A top that
-times the copies flat, from the netlist and the SPEF, with 8 ps of hold
+These are the worst slacks of fault-verdict run 03 by mode and corner. A top
+that times the copies flat, from the netlist and the SPEF, with 8 ps of hold
 uncertainty and the same derates sees the same margins inside each copy.
 Anything that the top adds on the block's clock paths beyond that, as more
-uncertainty or a larger derate, comes out of the 6.2 ps, and the hold misses
+uncertainty or a larger derate, comes out of the 1.8 ps, and the hold misses
 it causes lie inside the block, where the top cannot repair them. At the
 ports the inputs must not change before the block's mean clock arrival, and
 the outputs change no earlier than 8 ps after it.
@@ -486,26 +491,31 @@ chain near the scan pins on the south edge.
      - clock
      - flops
      - pins
-   * - 0 to 6
+   * - 0 to 5
      - ``clk_core``
      - 996 each
-     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - ``clk_core``
+     - 1,028
+     - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_cfg``
      - 287
      - ``scan_in[7]``, ``scan_out[7]``
 
-The lengths follow from the 7,259 flops of the synthesized netlist, 6,972 of
-them on ``clk_core``. No chain mixes clocks, so none needs a lockup latch.
-The second stage of each reset synchronizer follows its first stage in the
-chain, and no chain ends on a first stage. The shift simulation of the final
-netlist (``make scan-sim``, part of ``make own-checks``) prints the inversions
-of each chain, which the test patterns must follow, and in route run 05 it
-passed on all 8 chains.
+The lengths follow from the 7,259 flops of release 1.1's synthesized
+netlist, 6,972 of them on ``clk_core``, and the 32 FAULT_VERDICT registers
+that the fault-verdict ECO adds to chain 6. No chain mixes clocks, so none
+needs a lockup latch. The second stage of each reset synchronizer follows its
+first stage in the chain, and no chain ends on a first stage. The shift
+simulation of the final netlist (``make scan-sim``, part of ``make
+own-checks``) prints the inversions of each chain, which the test patterns
+must follow, and in fault-verdict run 03 it passed on all 8 chains.
 
 In shift both clocks run at 100 MHz with rising edges aligned and
 ``scan_en`` is high, which opens all clock gates. Loading the longest chain
-takes 996 cycles, 9.96 us. In function ``scan_en`` must be held at 0.
+takes 1,028 cycles, 10.28 us. In function ``scan_en`` must be held at 0.
 Sign-off takes it as a constant in both modes. The flow times its
 distribution over five ``clk_core`` periods, 6.0 ns from the launching edge
 with 600 ps of that outside the block, which fits in one shift period.
@@ -663,4 +673,5 @@ of the block. When using the models, note the following.
   OpenSTA takes the block's clock tree off its clock-to-output arcs but not
   off its setup and hold arcs.
 
-No SLVT cell is used at any stage, and route run 05 has none in its GDS.
+No SLVT cell is used at any stage, and fault-verdict run 03 has none in its
+GDS.

@@ -161,8 +161,8 @@ captures the first 2,048 bytes of a packet into a free slot. Bytes beyond
 2,048 are taken and discarded, and the captured length is 2,048. A frame
 whose last beat has ``pkt_tkeep`` all zero has the length of the beats before
 it. ``pkt_tready`` is high while a slot is free or a frame is being taken,
-and low during core reset. Slots are used in turn, 0 to 3, and programs read
-them in the same order.
+and low during core reset. Slots are used in turn, 0 to 3, from slot 0 after a
+core reset, and programs read them in the same order.
 
 Verdicts
 --------
@@ -196,11 +196,12 @@ Configuration port
 
 The AXI4-Lite slave accepts one write and one read at a time; address and
 data of a write may come in either order. Responses are OKAY (0) or SLVERR
-(2). ``cfg_wstrb`` must be all ones; a write with any other strobe gets
-SLVERR and changes nothing. Unmapped addresses read 0 and ignore writes, with
-OKAY. Release 1.2 places FAULT_VERDICT at 0x0018, which is unmapped in
-release 1.1, so there a write to it gets OKAY and has no effect. A driver
-therefore reads the revision in the low byte of ID before it uses
+(2). ``cfg_wstrb`` must be all ones, and a write with any other strobe gets
+SLVERR and changes nothing, at an unmapped address too. Unmapped addresses
+read 0 and ignore writes, with OKAY. A write to a read-only register is
+ignored with OKAY. Release 1.2 places FAULT_VERDICT at 0x0018, which is
+unmapped in release 1.1, so there a write to it gets OKAY and has no effect.
+A driver therefore reads the revision in the low byte of ID before it uses
 FAULT_VERDICT.
 
 Registers in the configuration domain answer while the core is in reset.
@@ -236,7 +237,8 @@ nothing.
      - RO
      - 0x2
      - bit 0 running, bit 1 halted, bit 2 refill outstanding, bit 3 a slot
-       is ready, bits 7 to 4 slots filled
+       is ready, bit 4 + n set while slot n holds a packet, from its last
+       beat until its verdict is taken
    * - 0x000C
      - LOAD_STATUS
      - cfg
@@ -313,10 +315,10 @@ Counters
 ~~~~~~~~
 
 Each counter is 64 bits. A read of the low word takes a snapshot of the whole
-counter, and a read of the high word returns the snapshot's high word. A
-counter that increments in the cycle its low word is read returns the value
-before the increment. CLEAR sets every counter to 0; an increment in the
-same cycle is lost.
+counter, and a read of the high word returns the snapshot's high word. Each
+counter has its own snapshot. A counter that increments in the cycle its low
+word is read returns the value before the increment. CLEAR sets every counter
+to 0; an increment in the same cycle is lost.
 
 Program load
 ~~~~~~~~~~~~
@@ -347,11 +349,12 @@ replaces the held one.
    * - 2
      - BPF-to-BPF call (CALL with source 1)
    * - 3
-     - kfunc call (CALL with source 2) or any other CALL
+     - kfunc call (CALL with source 2) or any other CALL of class JMP (0x8d)
    * - 4
      - tail call (CALL of helper 12)
    * - 5
-     - an opcode that the core does not implement
+     - an opcode that the core does not implement, the JMP32 forms of CALL
+       (0x86, 0x8e) included
    * - 6
      - ``LD_IMM64`` with a source register other than 0
    * - 7
@@ -377,8 +380,8 @@ Requests that meet
      - SLVERR, register unchanged
    * - INVALIDATE while running
      - SLVERR, cache unchanged
-   * - INVALIDATE while a refill is outstanding (after HALT)
-     - completes after the refill; the line is then invalid
+   * - INVALIDATE after HALT, before STATUS reports halted
+     - SLVERR, cache unchanged
    * - counter read and increment in one cycle
      - the read returns the value before the increment
    * - CLEAR and increment in one cycle
@@ -396,3 +399,6 @@ Requests that meet
        core has accepted completes
    * - lower halves of two instructions
      - the second replaces the first
+   * - program half rejected and LOAD_STATUS read
+     - decoded one at a time, in either order; each rejection is returned by
+       exactly one read, unless a later rejection replaces it

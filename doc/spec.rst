@@ -22,8 +22,9 @@ the maximum packet offset and the instruction limit, and sets run. The core
 fetches instruction 0 and runs the program ahead as far as it can without a
 packet. Packets arrive on the ingress port and fill four packet slots in turn.
 When the oldest filled slot is ready, the program's memory instructions may
-issue. When EXIT commits, the core presents r0 on the verdict port, frees the
-slot and starts the program again from instruction 0 for the next slot.
+issue. When EXIT commits, the core presents r0 on the verdict port and starts
+the program again from instruction 0 for the next slot. The slot is freed
+when the verdict is taken.
 
 Exactly one verdict is returned for each packet, in arrival order. A program
 never raises a verdict without a ready slot.
@@ -120,7 +121,8 @@ reads 0.
      - captured length of the packet in bytes
    * - 16
      - protocol
-     - bytes 12 and 13 of the packet as stored (network order), zero-extended
+     - bytes 12 and 13 of the packet as stored (network order),
+       zero-extended, where a byte past the captured length reads 0
    * - 12
      - queue_mapping
      - slot number, 0 to 3
@@ -140,9 +142,11 @@ Packet window
 
 A packet load of size s at packet offset o is inside the window when
 ``o + s <= min(len, max_offset)``, where len is the captured length and
-max_offset the control register of that name taken at packet start. A load
-outside the window is a window fault. This rule covers ``LD_ABS``, ``LD_IND``
-and ``LDX`` into the packet space alike.
+max_offset the control register of that name taken at packet start. Packet
+start is the first cycle in which the running program has a ready slot. Until
+then a waiting head is held to INSN_LIMIT as it stands. A load outside the
+window is a window fault. This rule covers ``LD_ABS``, ``LD_IND`` and ``LDX``
+into the packet space alike.
 
 Faults
 ~~~~~~
@@ -156,11 +160,14 @@ these:
   the stack, a misaligned context or stack access);
 * the instruction limit: the committed instruction count of this packet
   would exceed the limit register, taken at packet start (``LD_IMM64``
-  counts once, EXIT counts, and the faulting instruction is not committed,
-  so exactly the limit commits);
+  counts once, EXIT counts, and exactly the limit commits);
 * a taken jump outside the program store (to an instruction number below 0
   or of 2,048 or more), at the jump itself, or running on past instruction
   2,047, after it commits.
+
+The faulting instruction is not committed, whatever the fault, so INSNS does
+not count it. An instruction that would pass the limit ends the program with
+the limit fault, whatever else it would fault with.
 
 A load with ``LD_IND`` forms its offset as the full 64-bit sum of the source
 and the sign-extended immediate, so a negative offset is a window fault. A map
@@ -296,7 +303,7 @@ goes to whichever ALU is free, so a pair split by a write-port conflict
 costs at most one cycle.
 
 Every memory instruction waits at issue until a slot is ready. ALU
-instructions and branches run ahead of the packet.
+instructions, ``LD_IMM64`` and branches run ahead of the packet.
 
 Bypass
 ~~~~~~
@@ -336,19 +343,23 @@ Halt, run and program load
 --------------------------
 
 Writing run starts the program from instruction 0, with offset and limit
-taken afresh at each packet start. Writing halt stops the core. A program
-that holds a ready slot runs to its end and returns its verdict first. A
-program that has no slot yet is discarded at once, with everything it has
-fetched and renamed, and an outstanding refill is completed first. Status
-then reports halted. A later run refetches from instruction 0.
+taken afresh at each packet start. RUN while running has no effect. Writing
+halt stops the core. A program that holds a ready slot runs to its end and
+returns its verdict first. A program that has no slot yet is discarded at
+once, with everything it has fetched and renamed, and an outstanding refill
+is completed first. Status then reports halted. A later run refetches from
+instruction 0. RUN and HALT act in the order written, so a RUN after HALT
+leaves the core running.
 
 The program store, the map invalidate and the program window are written
 only while the core is halted, that is, while status reports halted and no
 run has been written since the last halt or core reset. Status reports a run
 write only a few cycles later. Each such access while running is refused
-with SLVERR and changes nothing. In release 1.2 a write of FAULT_VERDICT
-follows the same rule, while a read of it is answered whether the core runs
-or not. The register therefore holds one value for every fault of a run.
+with SLVERR and changes nothing but LOAD_STATUS, where a half that the
+loader's own check rejects records its code whether the core runs or not. In
+release 1.2 a write of FAULT_VERDICT follows the same rule, while a read of it
+is answered whether the core runs or not. The register therefore holds one
+value for every fault of a run.
 
 Reset
 -----
@@ -658,9 +669,11 @@ macro met a single strap of each net, which carried the macro's whole current
 and gave the worst drop of the first routed pass (3.1%). An M7, M8 and M9
 mesh on a 10.8 um pitch carries the block's supply pins on M9, with M7 under
 M8 because the grid generator joins only neighbouring strap layers. Global
-routing uses 3% of M7, so the M7 straps cost little routing. The macros
-alone draw about 15.6 mW, about 0.43 W/mm2 over the core, and the mesh is
-sized for the 2% static drop per rail measured from the M9 pins.
+routing uses 3% of M7, so the M7 straps cost little routing. At the
+specification's figures the 18 macros alone draw 34.2 mW, about 0.95 W/mm2
+over the core. The mesh is sized for the 2% static drop per rail measured
+from the M9 pins, and the sign-off drop analysis, which adds those figures to
+the macros, finds 0.80% at the worst rail (fault-verdict run 03).
 
 Clock trees
 -----------
