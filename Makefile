@@ -27,17 +27,19 @@ ci-function:
 
 include flow/flow.mk
 include eco/fault_verdict/eco.mk
+include eco/release_fix/eco.mk
 
 # flow through global placement and the early sign-off run on the placed database
 early: place
 	$(SIGNOFF) run signoff/bpf_core.toml --early build/place/bpf_core.place.odb --out build/signoff/early
 
-# The whole verdict of both configurations: release 1.1's design and the fault-verdict ECO of release 1.2. For each,
-# the sign-off run, the hand-off views and the own checks run side by side, since none reads what another writes;
-# the two configurations run one after the other. Every part runs, and the target fails if any fails.
+# The whole verdict of the three configurations: release 1.1's design, the fault-verdict ECO of release 1.2 and the
+# release fix of release 1.3. For each, the sign-off run, the hand-off views and the own checks run side by side,
+# since none reads what another writes; the configurations run one after the other. Every part runs, and the target
+# fails if any fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: final fv-synth fv-final
+signoff: final fv-synth fv-final rf-synth rf-final
 	status=0; \
 	$(SIGNOFF) run signoff/bpf_core.toml $(SIGNOFF_ARGS) & signoff=$$!; \
 	$(MAKE) views > build/views.log 2>&1 & views=$$!; \
@@ -51,6 +53,12 @@ signoff: final fv-synth fv-final
 	wait $$views || { status=1; echo "make fv-views failed, see $(FV)/views.log"; }; \
 	wait $$signoff || status=1; \
 	cat $(FV)/own_checks.log; \
+	$(SIGNOFF) run signoff/bpf_core_release_fix.toml $(SIGNOFF_ARGS) & signoff=$$!; \
+	$(MAKE) rf-views > $(RF)/views.log 2>&1 & views=$$!; \
+	$(MAKE) -k rf-own-checks > $(RF)/own_checks.log 2>&1 || status=1; \
+	wait $$views || { status=1; echo "make rf-views failed, see $(RF)/views.log"; }; \
+	wait $$signoff || status=1; \
+	cat $(RF)/own_checks.log; \
 	exit $$status
 
 # the project's own checks on the final views: X check and shift simulation of the final netlist, layout checks
@@ -159,7 +167,7 @@ check-port-arcs-bad-optimism: views-models
 	$(PYTHON) scripts/port_arcs.py compare \
 	  ss:late:$(VIEWS_WORK)/bad/model_ss_late_optimistic.arcs:$(VIEWS_WORK)/block_ss.arcs
 
-ci: model-test ci-function fv-function early check-floorplan scan-sim xcheck
+ci: model-test ci-function fv-function rf-function early check-floorplan scan-sim xcheck
 
 clean:
 	rm -rf build/*

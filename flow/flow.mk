@@ -170,6 +170,8 @@ VIEWS_NETLIST ?= build/final/bpf_core.v
 VIEWS_PWR_NETLIST ?= build/final/bpf_core.pwr.v
 VIEWS_OUT ?= build/views
 VIEWS_WORK ?= build/views-work
+# constraints read after each mode's own, for a configuration that adds to them
+VIEWS_EXTRA_SDC ?=
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(corner)_late $(corner)_early)
 view_role = $(if $(filter ss,$1),slow,$(if $(filter tt,$1),typical,fast))
@@ -188,11 +190,12 @@ $(VIEWS_WORK)/abstract.sha: FORCE $(VIEWS_DB)
 	$(STAMP) $@ flow/setup.tcl flow/abstract.tcl scripts/abstract_lef.py flow/pins.tcl $(VIEWS_DB)
 
 $(VIEWS_WORK)/models.sha: FORCE $(VIEWS_DB) $(VIEWS_SPEF)
-	$(STAMP) $@ flow/timing_model.tcl scripts/port_arcs.tcl constraints/bpf_core.func.sdc $(VIEWS_DB) $(VIEWS_SPEF)
+	$(STAMP) $@ flow/timing_model.tcl scripts/port_arcs.tcl constraints/bpf_core.func.sdc $(VIEWS_EXTRA_SDC) \
+	  $(VIEWS_DB) $(VIEWS_SPEF)
 
 $(VIEWS_WORK)/sdc.sha: FORCE $(VIEWS_DB) $(VIEWS_SPEF)
 	$(STAMP) $@ flow/corners.tcl flow/views_sdc.tcl constraints/bpf_core.func.sdc constraints/bpf_core.shift.sdc \
-	  $(VIEWS_DB) $(VIEWS_SPEF)
+	  $(VIEWS_EXTRA_SDC) $(VIEWS_DB) $(VIEWS_SPEF)
 
 # stream, netlists and parasitics as the final stage wrote them
 $(VIEWS_OUT)/bpf_core.gds: $(VIEWS_GDS)
@@ -219,8 +222,9 @@ $(VIEWS_OUT)/bpf_core.lef: $(VIEWS_WORK)/abstract.sha $(VIEWS_NETLIST)
 # Timing models, one session a corner. write_timing_model counts a port's driving cell into its arcs, so the
 # models are written from a copy of the functional constraints without one. Each corner's raw model, read alone,
 # is then fitted to the block's arcs, as a late model for setup and an early model for hold.
-$(VIEWS_WORK)/model.sdc: constraints/bpf_core.func.sdc
+$(VIEWS_WORK)/model.sdc: constraints/bpf_core.func.sdc $(VIEWS_EXTRA_SDC)
 	mkdir -p $(VIEWS_WORK) && grep -v '^set_driving_cell' $< > $@
+	$(if $(VIEWS_EXTRA_SDC),cat $(VIEWS_EXTRA_SDC) >> $@)
 
 $(VIEWS_WORK)/bpf_core_%.lib: $(VIEWS_WORK)/models.sha $(VIEWS_WORK)/model.sdc
 	VIEWS_CORNER=$(call view_role,$*) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
@@ -262,7 +266,8 @@ $(VIEWS_OUT)/port_arcs.txt: $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/model_
 # constraints of each mode with the port budgets resolved
 $(VIEWS_OUT)/bpf_core.%.sdc: $(VIEWS_WORK)/sdc.sha
 	mkdir -p $(VIEWS_OUT)
-	VIEWS_MODE=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$@ $(OPENROAD) flow/views_sdc.tcl \
+	VIEWS_MODE=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$@ VIEWS_EXTRA_SDC="$(VIEWS_EXTRA_SDC)" \
+	  $(OPENROAD) flow/views_sdc.tcl \
 	  > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
 # Vt mix of the final database and stream

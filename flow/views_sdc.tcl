@@ -17,6 +17,11 @@ if {$::env(VIEWS_SPEF) ne ""} {
 set ::clock_tree_built 1
 set source constraints/bpf_core.$::env(VIEWS_MODE).sdc
 read_sdc $source
+set extra [expr {[info exists ::env(VIEWS_EXTRA_SDC)] ? $::env(VIEWS_EXTRA_SDC) : ""}]
+foreach file $extra {
+  read_sdc $file
+  append source " and $file"
+}
 set_propagated_clock [all_clocks]
 
 set written $::env(VIEWS_SDC).tmp

@@ -22,6 +22,10 @@ FILLER = re.compile(r"(FILLER|DECAP)")
 # Untimed ports in the functional mode: clocks, the asynchronous resets and scan_en, which is held at 0.
 UNTIMED = ("clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n", "scan_en")
 
+# The synchronized resets gate the handshake outputs of every interface of their domain, so their registers serve
+# all pin edges and are not port registers of any one.
+RESET_SYNCHRONIZERS = re.compile(r"^(core|cfg)_reset_sync\.")
+
 
 def needs_odb(arguments):
     try:
@@ -152,7 +156,7 @@ def launches(bterm):
             if master.isBlock():
                 continue
             if SEQUENTIAL.match(master.getName()):
-                if REGISTER.match(master.getName()):
+                if REGISTER.match(master.getName()) and not RESET_SYNCHRONIZERS.match(inst.getName()):
                     found.add(inst.getName())
                 continue
             pending += [source.getNet() for source in inst.getITerms()

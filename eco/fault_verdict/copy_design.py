@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Make the patched copy of the design for the fault-verdict change.
+"""Make the patched copy of the design for an ECO.
 
-Copies rtl/, tb/, model/, tests/, sim/ and design.json into OUT/design, applies the change's patch there, writes
+Copies rtl/, tb/, model/, tests/, sim/ and design.json into OUT/design, applies the patches there in order, writes
 the copy's test cases with its own generator, and writes OUT/design.json: the copy's design.json with every path
 under OUT/design and each bench run reading its cases from the copy. The released sources are only read.
 """
@@ -18,7 +18,7 @@ PARTS = ["rtl", "tb", "model", "tests", "sim", "design.json"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("patch")
+    parser.add_argument("patches", nargs="+")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -38,12 +38,13 @@ def main():
         else:
             shutil.copy2(source, copy / part)
 
-    patch = Path(args.patch).resolve()
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-i", str(patch)],
-                            cwd=copy, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
-        sys.exit(f"copy_design: the patch does not apply cleanly:\n{result.stdout}{result.stderr}")
+    for name in args.patches:
+        patch = Path(name).resolve()
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-i", str(patch)],
+                                cwd=copy, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
+            sys.exit(f"copy_design: {name} does not apply cleanly:\n{result.stdout}{result.stderr}")
 
     result = subprocess.run([sys.executable, "tests/gen_cases.py"], cwd=copy, capture_output=True, text=True)
     if result.returncode != 0:

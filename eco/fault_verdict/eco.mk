@@ -32,16 +32,21 @@ $(FV)/synth.sha: FORCE $(FV)/design.json build/platform/platform.tcl
 	$(STAMP) $@ flow/synth.tcl flow/abc.script flow/cells/clock_gate.v flow/cells/clock_gate_map.v scripts/cell_count.py \
 	  build/platform/platform.tcl $(FV)/design.sha --var PHYS_REGS=$(PHYS_REGS)
 
-$(FV)/design/build/synth/bpf_core.synth.v: $(FV)/synth.sha
-	mkdir -p $(FV)/design/build/synth
-	ln -sfn $(CURDIR)/flow $(FV)/design/flow
-	ln -sfn $(CURDIR)/build/platform $(FV)/design/build/platform
-	@$(call keep_log,$(FV)/design/build/synth/synth.log)
-	cd $(FV)/design && RTL_FILES="$$($(PYTHON) $(CURDIR)/scripts/rtl_files.py)" $(YOSYS) -c flow/synth.tcl \
+# synthesis of a patched copy in folder $(1)
+define copy_synth
+	mkdir -p $(1)/design/build/synth
+	ln -sfn $(CURDIR)/flow $(1)/design/flow
+	ln -sfn $(CURDIR)/build/platform $(1)/design/build/platform
+	@$(call keep_log,$(1)/design/build/synth/synth.log)
+	cd $(1)/design && RTL_FILES="$$($(PYTHON) $(CURDIR)/scripts/rtl_files.py)" $(YOSYS) -c flow/synth.tcl \
 	  > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
-	$(PYTHON) scripts/cell_count.py $(FV)/design/build/synth/stat_units.txt --flat $(FV)/design/build/synth/stat.txt \
-	  --out $(FV)/design/build/synth/cells_by_unit.txt
-	$(PYTHON) scripts/vt_mix.py $@ > $(FV)/design/build/synth/vt_mix.txt
+	$(PYTHON) scripts/cell_count.py $(1)/design/build/synth/stat_units.txt --flat $(1)/design/build/synth/stat.txt \
+	  --out $(1)/design/build/synth/cells_by_unit.txt
+	$(PYTHON) scripts/vt_mix.py $(1)/design/build/synth/bpf_core.synth.v > $(1)/design/build/synth/vt_mix.txt
+endef
+
+$(FV)/design/build/synth/bpf_core.synth.v: $(FV)/synth.sha
+	$(call copy_synth,$(FV))
 
 # The layout ECO. Its logic is mapped on its own and spliced into a copy of release 1.1's final database; the
 # spliced cells are placed on free sites and the whole design routed again, then the base Vt swap and final
@@ -104,16 +109,21 @@ $(FV)/final.sha: FORCE $(FV_ECO)/bpf_core.eco.odb
 	$(STAMP) $@ flow/corners.tcl flow/final.tcl flow/stream.py constraints/bpf_core.func.sdc \
 	  constraints/bpf_core.shift.sdc $(FV_ECO)/bpf_core.eco.odb
 
-$(FV_FINAL)/bpf_core.odb: $(FV)/final.sha
-	mkdir -p $(FV_FINAL)
-	ln -sfn $(CURDIR)/flow $(FV)/design/flow
-	ln -sfn $(CURDIR)/constraints $(FV)/design/constraints
-	ln -sfn $(CURDIR)/build/platform $(FV)/design/build/platform
-	@$(call keep_log,$(FV_FINAL)/final.log)
-	cd $(FV)/design && FINAL_DB=$(CURDIR)/$(FV_ECO)/bpf_core.eco.odb $(OPENROAD) flow/final.tcl \
+# final stage of an ECO in copy folder $(1) on database $(2), with a layout picture that marks cells matching $(3)
+define copy_final
+	mkdir -p $(1)/design/build/final
+	ln -sfn $(CURDIR)/flow $(1)/design/flow
+	ln -sfn $(CURDIR)/constraints $(1)/design/constraints
+	ln -sfn $(CURDIR)/build/platform $(1)/design/build/platform
+	@$(call keep_log,$(1)/design/build/final/final.log)
+	cd $(1)/design && FINAL_DB=$(CURDIR)/$(2) $(OPENROAD) flow/final.tcl \
 	  > build/final/final.log 2>&1 || (tail -20 build/final/final.log; exit 1)
-	openroad -no_splash -exit -python scripts/layout_image.py $@ $(FV_FINAL)/bpf_core.png \
-	  '^(fault_verdict_eco_|ctrl.fault_verdict|clkbuf_leaf_fault_verdict)'
+	openroad -no_splash -exit -python scripts/layout_image.py $(1)/design/build/final/bpf_core.odb \
+	  $(1)/design/build/final/bpf_core.png $(3)
+endef
+
+$(FV_FINAL)/bpf_core.odb: $(FV)/final.sha
+	$(call copy_final,$(FV),$(FV_ECO)/bpf_core.eco.odb,'^(fault_verdict_eco_|ctrl.fault_verdict|clkbuf_leaf_fault_verdict)')
 
 $(FV_FINAL)/bpf_core.v $(FV_FINAL)/bpf_core.pwr.v $(FV_FINAL)/bpf_core.gds $(FV_FINAL)/bpf_core.spef: $(FV_FINAL)/bpf_core.odb
 
