@@ -1002,3 +1002,62 @@ The sign-off configuration ``signoff/bpf_core_fault_verdict.toml`` includes
 the same locked limits, and its ``[frozen]`` table holds ports, pins, outline, placement, the clock tree
 apart from the new leaf and its registers, and M8, M9 and their vias against
 release 1.1's final database.
+
+Release fix ECO
+---------------
+
+Release 1.3 mends two faults of release 1.2 and the SRAMs' check margin as an
+ECO on release 1.2's final database, for the reasons of the fault-verdict
+ECO. Its patch, ``eco/release_fix/release_fix.patch``, applies to the copy
+under ``build/release_fix/design`` after the fault-verdict patch and holds the
+RTL and testbench changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+   * - ``pkt_tready``, ``verdict_valid``, ``map_req_valid`` and
+       ``map_rsp_ready`` clear only at the edge after the core's synchronizer
+       output falls, so each can transfer once at the third ``clk_core`` edge
+       of a core reset
+     - each is its register ANDed with the synchronized core reset, as the
+       configuration port's handshakes are, and every load in the design reads
+       the gated value (registers renamed ``tready_q``, ``valid_q``,
+       ``req_valid_q``, ``rsp_ready_q``)
+   * - a map load that starts in the second-to-last line and crosses into the
+       last one ends with an access fault in its phase 2, where the line
+       register already holds the last line
+     - the top-of-space check holds in phase 1 only
+   * - the SRAMs' setup and hold checks get no derate, since ``-cell_delay``
+       reaches their clock-to-output arcs alone
+     - ``constraints/bpf_core.macro_checks.sdc`` adds
+       ``-cell_check 1.10`` late and early, read after each mode's
+       constraints by the ECO, its sign-off and its hand-off views
+
+``eco/release_fix/splice.py`` renames the four registers and puts an OR gate
+on each one's QN net with the nearest net of the reset tree's first two
+levels, then moves every load of the QN net to the gate except scan inputs,
+which keep the chain as it is. For the top check it looks for the nets whose
+support is exactly the 42 bits of ``m1_line`` and ``m1_cross``, keeps those
+that match the check or its complement on 512 patterns (every input alone at
+0 among them), and gates each first one with ``m1_phase2``. Sign-off's
+equivalence check then proves the result against the resynthesized patched
+RTL.
+
+``eco/release_fix/eco.tcl`` places the new cells with every cell of the
+start locked, repairs setup by Vt swap and hold with the base ECO's margin
+of 3 ps, both with the SRAM checks derated, and fails if any cell of the
+start moves. Only the nets that meet a new cell lose their wires, so every
+other net keeps release 1.2's. If those nets do not route clean among the
+kept wires, every net except the signal nets on paths within 30 ps of
+failing at SS is routed again, as in the fault-verdict ECO. The base final
+stage writes the views under ``build/release_fix``.
+
+``signoff/bpf_core_release_fix.toml`` includes the same locked limits. Its
+``[frozen]`` table holds ports, pins, outline, placement, the clock tree and
+M8, M9 and their vias against release 1.2's final database, with the four
+renamed registers listed, and its goals are no cell moved and at most 400
+added. The bench runs ``test=reset_ports`` and ``test=map_top`` beside
+``test=scan_clock`` and ``test=survivors``, and the bench-wide monitor judges
+the four core handshakes from the first edge of a core reset.

@@ -214,7 +214,8 @@ mutants, the flow through global and detailed placement, `signoff run --early`
 on the placed database, the floorplan check, the scan shift simulation
 (`make scan-sim`) and the four-state X check of the synthesized netlist
 (`make xcheck`), and `signoff run` on lock, design and bench of the
-fault-verdict configuration on the patched copy (`make fv-function`). Each
+fault-verdict and release fix configurations on their patched copies
+(`make fv-function`, `make rf-function`). Each
 stage is redone only when its inputs change. Make
 `build/` a link to a folder outside the checkout first if you want to keep
 results between clones. `NUM_THREADS` pins the thread count (default 10).
@@ -225,9 +226,11 @@ The rest of the flow and the hand-off views:
 |---|---|
 | `make cts grt route eco final` | clock trees, global route, detailed route and fill, the routed ECO (repair, a full detailed route, extraction, then the Vt swap), final views in `build/final/` (database, DEF, netlist, GDS, abstract LEF, SPEF) |
 | `make views` | the hand-off views in `build/views/`, described below |
-| `make signoff` | for release 1.1's configuration and then the fault-verdict ECO's, the whole `signoff run` (every check in modes `func` and `shift` at SS, TT and FF), the hand-off views and the own checks, side by side; it fails if any of them fails |
+| `make signoff` | for release 1.1's configuration, then the fault-verdict ECO's and the release fix's, the whole `signoff run` (every check in modes `func` and `shift` at SS, TT and FF), the hand-off views and the own checks, side by side; it fails if any of them fails |
 | `make fv-design fv-synth fv-eco fv-final` | the patched copy and its cases, its synthesis, the spliced and routed ECO with its Vt swap, and its final views, all under `build/fault_verdict/`; `make signoff` builds all of them |
 | `make fv-views`, `make fv-own-checks` | release 1.2's hand-off views, and the own checks on them, with the base stage stamps checked against their listing from before the ECO |
+| `make rf-design rf-synth rf-eco rf-final` | the copy with both patches, its synthesis, the spliced and routed release fix ECO, and its final views, all under `build/release_fix/`; `make signoff` builds all of them |
+| `make rf-views`, `make rf-own-checks` | release 1.3's hand-off views, with the SRAM check derate in their constraints, and the own checks on them, with the base and fault-verdict stamps checked against their listing from before the ECO |
 | `make own-checks` | the X check and the shift simulation of the final netlist, then `make check-layout` |
 | `make check-layout` | outline, port-register placement, clock insertion delay at the port registers, Vt mix of every stage and of the GDS |
 
@@ -237,8 +240,9 @@ Each of the project's own checks has a twin on a damaged input that must fail:
 `check-port-arcs-bad`, `check-port-arcs-bad-optimism` and `fv-base-stamps-bad`.
 
 The routed ECO stage has a thread count of its own, `ECO_THREADS` (default
-10), and so has the fault-verdict layout ECO, `FV_ECO_THREADS` (default 14,
-since it runs alone in `make signoff`). On 10 threads a clean rebuild reaches the routed database in about 75
+10), and so have the fault-verdict and release fix layout ECOs,
+`FV_ECO_THREADS` and `RF_ECO_THREADS` (default 14, since each runs alone in
+`make signoff`). On 10 threads a clean rebuild reaches the routed database in about 75
 minutes, and the routed ECO takes about 55 minutes, at up to 30 GB, so
 nothing else heavy should run beside it (a detailed route beside a sign-off
 run was killed for memory once). The Vt swap after it is a stage of its own
