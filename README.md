@@ -24,11 +24,48 @@ Release 1.1 (commit 3a6ffab) is the previous signed-off release. The same
 run builds it again from synthesis and signs it off: setup +6.0 ps
 at SS and hold +6.2 ps at FF, as in route run 05.
 
+Release 1.3, the release fix, is **not signed off**. Its RTL and bench
+changes pass the bench, but its layout ECO has not run on release 1.2's
+final database, and no sign-off run of its configuration has gone past lock,
+design and bench (release fix run 01).
+
 ![Route run 05](runs/route-05/layout.png)
 
 Route run 05: packet slots on the west edge, map cache along the north edge,
 program store on the east edge, the pipeline in the centre (colours by unit,
 fill in grey).
+
+## Release 1.3
+
+Release 1.3 mends two faults of release 1.2 and the SRAMs' check margin, as
+an ECO on release 1.2's final database (specification, Release fix ECO):
+
+- `pkt_tready`, `verdict_valid`, `map_req_valid` and `map_rsp_ready` could
+  transfer once at the third `clk_core` edge of a core reset. They are now
+  gated by the synchronized core reset, as the configuration port's
+  handshakes are.
+- A map load that crosses into the last line of the map space ended as an
+  access fault. It now refills both lines and returns its data.
+- The SRAMs' setup and hold checks had no derate. Release 1.3's
+  constraints add 10% to them (`constraints/bpf_core.macro_checks.sdc`).
+
+`eco/release_fix/release_fix.patch` holds the RTL and bench changes and
+applies after the fault-verdict patch under `build/release_fix`. The bench
+adds `test=reset_ports` and `test=map_top`, which fail on release 1.2's RTL
+and pass on release 1.3's, and `make rf-function` passes. `make signoff`
+ends with the release fix configuration, `signoff/bpf_core_release_fix.toml`.
+
+Its state, from release fix run 01 ([record](runs/release-fix-01/record.rst)):
+
+| item | state |
+|---|---|
+| bench, 16 runs on release 1.3's RTL | pass |
+| the two new runs on release 1.2's RTL | fail, as they must |
+| SRAM check derate, on release 1.1's routed database | costs 5 ps at each SRAM input: hold at FF +5.8 to +0.8 ps, setup at SS +85.6 to +80.6 ps |
+| splice and layout ECO | tried on release 1.1's routed database only: 14 cells added, none moved, the worst SRAM input at +3.4 ps of hold at FF after repair (estimated); its detailed route stopped on DRT-1231, and the fallback full route did not finish in the session |
+| layout ECO on release 1.2's final database, final views, own checks | not run |
+| whole sign-off run of the release fix configuration | not run |
+| release run (one `make signoff` from a fresh clone) | started at 15bcec6 and stopped in release 1.1's routed ECO, since this machine's stages took 1.4 to 1.8 times as long as fault-verdict run 03's and the run would have ended after the session |
 
 ## Release 1.2
 
