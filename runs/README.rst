@@ -201,7 +201,7 @@ estimated parasitics; routed figures use extracted ones.
      - 36,028
    * - release-fix-01
      - 15bcec6, layout ECO on 14 threads, on the routed database of a stopped release run
-     - release 1.3 ECO tried on release 1.1's routed database (a stand-in for release 1.2's final database): splice and repair done, detailed route stopped by DRT-1231 and its fallback full route ended by the session; no sign-off run
+     - release 1.3 ECO tried on release 1.1's routed database (a stand-in for release 1.2's final database): splice and repair done, detailed route stopped by DRT-1231 and its fallback full route stopped unfinished; no sign-off run
      - -0.5 (estimated)
      - -0.0005 (estimated)
      - +3.4 (estimated)

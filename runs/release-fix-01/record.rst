@@ -84,7 +84,7 @@ run.
      - its detailed route still in the 3rd iteration, with 1,236 violations,
        after 89 min
 
-At that rate the whole target would have ended after the session, so the
+At that rate the whole target could not end in the time available, so the
 run was stopped at 11:21. Its routed database of release 1.1 timed at SS as
 route run 04's did, -25.3 ps in ``func`` before the routed ECO.
 
@@ -112,7 +112,7 @@ the worst slack at an SRAM input:
 So the derate costs 5 ps at each SRAM input, which is 10% of the 50 ps setup
 and hold times. Setup at the SRAMs keeps over 80 ps. Hold at FF becomes the
 block's worst hold endpoint, at +0.8 ps, where release 1.2 signs off +1.8 ps
-without the derate. The shift rows of this session are not given, since the
+without the derate. The shift rows of that STA run are not given, since the
 derates of the ``func`` constraints stayed loaded when the shift
 constraints were read.
 
@@ -160,7 +160,7 @@ which the base ECO's route guard clears by routing its neighbours' nets
 again. The release fix ECO has no such guard. Its fallback took over and
 stripped 64,273 nets, keeping 1,451 nets on 327 paths within 30 ps at SS,
 and started the full route again. That route was at 30% of its first
-iteration, with 5,230 violations, when the session ended it.
+iteration, with 5,230 violations, when it was stopped.
 
 So the ECO needs the base ECO's DRT-1231 guard before the fallback, and
 routing only the changed nets saves no router time on this design. The

@@ -62,10 +62,10 @@ Its state, from release fix run 01 ([record](runs/release-fix-01/record.rst)):
 | bench, 16 runs on release 1.3's RTL | pass |
 | the two new runs on release 1.2's RTL | fail, as they must |
 | SRAM check derate, on release 1.1's routed database | costs 5 ps at each SRAM input: hold at FF +5.8 to +0.8 ps, setup at SS +85.6 to +80.6 ps |
-| splice and layout ECO | tried on release 1.1's routed database only: 14 cells added, none moved, the worst SRAM input at +3.4 ps of hold at FF after repair (estimated); its detailed route stopped on DRT-1231, and the fallback full route did not finish in the session |
+| splice and layout ECO | tried on release 1.1's routed database only: 14 cells added, none moved, the worst SRAM input at +3.4 ps of hold at FF after repair (estimated); its detailed route stopped on DRT-1231, and the fallback full route was stopped unfinished |
 | layout ECO on release 1.2's final database, final views, own checks | not run |
 | whole sign-off run of the release fix configuration | not run |
-| release run (one `make signoff` from a fresh clone) | started at 15bcec6 and stopped in release 1.1's routed ECO, since this machine's stages took 1.4 to 1.8 times as long as fault-verdict run 03's and the run would have ended after the session |
+| release run (one `make signoff` from a fresh clone) | started at 15bcec6 and stopped in release 1.1's routed ECO, since this machine's stages took 1.4 to 1.8 times as long as fault-verdict run 03's and the run could not end in the time available |
 
 ## Release 1.2
 
