@@ -1048,11 +1048,14 @@ RTL.
 ``eco/release_fix/eco.tcl`` places the new cells with every cell of the
 start locked, repairs setup by Vt swap and hold with the base ECO's margin
 of 3 ps, both with the SRAM checks derated, and fails if any cell of the
-start moves. Only the nets that meet a new cell lose their wires, so every
-other net keeps release 1.2's. If those nets do not route clean among the
-kept wires, every net except the signal nets on paths within 30 ps of
-failing at SS is routed again, as in the fault-verdict ECO. The base final
-stage writes the views under ``build/release_fix``.
+start moves. As in the fault-verdict ECO, the signal nets on paths within
+30 ps of failing at SS keep release 1.2's wires, and every other net is
+routed again from its guides. Where the router stops because a pin has no
+access point (DRT-1231), the nets of the cells around that pin lose their
+wires too and the route runs again, at most three times. The routed
+database is extracted and gets the fault-verdict ECO's Vt swap, without
+swaps of clock buffers. The base final stage writes the views under
+``build/release_fix``.
 
 ``signoff/bpf_core_release_fix.toml`` includes the same locked limits. Its
 ``[frozen]`` table holds ports, pins, outline, placement, the clock tree and

@@ -32,7 +32,8 @@ $(RF)/design/build/synth/bpf_core.synth.v: $(RF)/synth.sha
 	$(call copy_synth,$(RF))
 
 # The layout ECO: the gates spliced into a copy of release 1.2's final database, hold buffers for the SRAM checks,
-# and only the nets that meet a new cell routed again. The final stage runs on its database with outputs under $(RF).
+# and every net but those on critical paths routed again, then a Vt swap on the extracted database. The final stage
+# runs on its database with outputs under $(RF).
 RF_ECO = $(RF)/eco
 RF_FINAL = $(RF)/design/build/final
 RF_START = $(FV_FINAL)/bpf_core.odb
@@ -63,13 +64,34 @@ $(RF_ECO)/bpf_core.eco_routed.odb: $(RF_ECO)/inputs.sha
 	@$(call keep_log,$(RF_ECO)/eco.log)
 	NUM_THREADS=$(RF_ECO_THREADS) $(OPENROAD) eco/release_fix/eco.tcl > $(RF_ECO)/eco.log 2>&1 \
 	  || (tail -20 $(RF_ECO)/eco.log; exit 1)
+	@$(call keep_log,$(RF_ECO)/extract.log)
+	EXTRACT_DB=$(RF_ECO)/bpf_core.eco_routed.odb EXTRACT_SPEF=$(RF_ECO)/bpf_core.eco_routed.spef $(OPENROAD) \
+	  flow/extract.tcl > $(RF_ECO)/extract.log 2>&1 || (tail -20 $(RF_ECO)/extract.log; exit 1)
 
-$(RF)/final.sha: FORCE $(RF_ECO)/bpf_core.eco_routed.odb
+# Since the ECO routes again all but the critical nets, the routed database gets the fault-verdict ECO's setup
+# repair by Vt swap on extracted parasitics, without the useful-skew swaps of clock buffers.
+$(RF_ECO)/vt.sha: FORCE $(RF_ECO)/bpf_core.eco_routed.odb
+	$(STAMP) $@ flow/corners.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/bpf_core.func.sdc \
+	  constraints/bpf_core.flow.sdc eco/fault_verdict/frozen_swaps.py $(RF_ECO)/bpf_core.eco_routed.odb \
+	  $(RF_ECO)/bpf_core.eco_routed.spef
+
+$(RF_ECO)/bpf_core.eco.odb: $(RF_ECO)/vt.sha
+	mkdir -p $(RF_ECO)/vt
+	@$(call keep_log,$(RF_ECO)/eco_vt.log)
+	ECO_VT_DB=$(RF_ECO)/bpf_core.eco_routed.odb ECO_VT_SPEF=$(RF_ECO)/bpf_core.eco_routed.spef ECO_VT_OUT=$(RF_ECO)/vt \
+	  $(OPENROAD) flow/eco_vt.tcl > $(RF_ECO)/eco_vt.log 2>&1 || (tail -20 $(RF_ECO)/eco_vt.log; exit 1)
+	$(PYTHON) eco/fault_verdict/frozen_swaps.py $(RF_ECO)/vt/vt_swaps.txt --out $(RF_ECO)/vt_swaps.txt \
+	  > $(RF_ECO)/frozen_swaps.txt
+	@$(call keep_log,$(RF_ECO)/eco_vt_apply.log)
+	ECO_VT_DB=$(RF_ECO)/bpf_core.eco_routed.odb ECO_VT_OUT=$(RF_ECO) \
+	  $(OPENROAD) flow/eco_vt_apply.tcl > $(RF_ECO)/eco_vt_apply.log 2>&1 || (tail -20 $(RF_ECO)/eco_vt_apply.log; exit 1)
+
+$(RF)/final.sha: FORCE $(RF_ECO)/bpf_core.eco.odb
 	$(STAMP) $@ flow/corners.tcl flow/final.tcl flow/stream.py constraints/bpf_core.func.sdc \
-	  constraints/bpf_core.shift.sdc $(RF_ECO)/bpf_core.eco_routed.odb
+	  constraints/bpf_core.shift.sdc $(RF_ECO)/bpf_core.eco.odb
 
 $(RF_FINAL)/bpf_core.odb: $(RF)/final.sha
-	$(call copy_final,$(RF),$(RF_ECO)/bpf_core.eco_routed.odb,'^release_fix_eco_')
+	$(call copy_final,$(RF),$(RF_ECO)/bpf_core.eco.odb,'^release_fix_eco_')
 
 $(RF_FINAL)/bpf_core.v $(RF_FINAL)/bpf_core.pwr.v $(RF_FINAL)/bpf_core.gds $(RF_FINAL)/bpf_core.spef: $(RF_FINAL)/bpf_core.odb
 
@@ -95,6 +117,6 @@ rf-own-checks: rf-final
 	$(MAKE) -k check-layout LAYOUT_DB=$(RF_FINAL)/bpf_core.odb LAYOUT_SPEF=$(RF_FINAL)/bpf_core.spef \
 	  LAYOUT_GDS=$(RF_FINAL)/bpf_core.gds LAYOUT_OUT=$(RF)/layout_checks VT_MIX_OUT=$(RF)/layout_checks/vt_mix.txt \
 	  VT_MIX_VIEWS="$(RF)/design/build/synth/bpf_core.synth.v $(RF_ECO)/bpf_core.spliced.odb \
-	  $(RF_ECO)/bpf_core.eco_routed.odb $(RF_FINAL)/bpf_core.odb $(RF_FINAL)/bpf_core.gds" \
+	  $(RF_ECO)/bpf_core.eco_routed.odb $(RF_ECO)/bpf_core.eco.odb $(RF_FINAL)/bpf_core.odb $(RF_FINAL)/bpf_core.gds" \
 	  || status=1; \
 	exit $$status
