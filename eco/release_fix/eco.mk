@@ -44,7 +44,8 @@ RF_START_SPEF = $(FV_FINAL)/bpf_core.spef
 rf-eco: $(RF_ECO)/bpf_core.eco_routed.odb
 rf-final: $(RF_FINAL)/bpf_core.odb
 
-$(RF_ECO)/splice.sha: FORCE $(RF_START) build/platform/platform.tcl
+# The stamp listing before the splice reads the fault-verdict copy's stamps too, so its synthesis comes first.
+$(RF_ECO)/splice.sha: FORCE $(RF_START) build/platform/platform.tcl $(FV)/design/build/synth/bpf_core.synth.v
 	$(STAMP) $@ eco/release_fix/splice.py $(RF_START) build/platform/platform.tcl
 
 $(RF_ECO)/bpf_core.spliced.odb: $(RF_ECO)/splice.sha
