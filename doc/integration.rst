@@ -662,9 +662,10 @@ of the block. When using the models, note the following.
   through a macro are estimates. This holds for the block's sign-off too,
   which is why its constraints double the derate on the SRAMs'
   clock-to-output arcs. Release 1.2 leaves the SRAMs' setup and hold checks
-  without a derate. Derated by 10%, they cost 5 ps at each SRAM input, and
-  hold at FF at the worst one fell from +5.8 to +0.8 ps on release 1.1's
-  routed database (release fix run 01).
+  without a derate. Derated by 10%, they cost 5 ps at each SRAM input. On
+  release 1.2's final views, hold at FF at the worst one,
+  ``memory.u_slots.g_slot[1].u_odd`` ``wdata_in[18]``, falls from +1.8 to
+  -3.2 ps (release fix run 02).
 * The derates are in the arcs. A top that derates all cells derates the
   models' clock to output a second time, unless it gives their cell a derate
   of 1.0.

@@ -209,3 +209,13 @@ estimated parasitics; routed figures use extracted ones.
      - not finished
      - 14 added to the routed database
      - 36,028
+   * - release-fix-02
+     - 7f0d1d3 with f9d7591's make rules, a development build continuing the stopped release run of release-fix-01; layout ECO on 14 threads
+     - release 1.1 and 1.2 rebuilt to their final views with the stage figures of fault-verdict-03; release 1.3 ECO on release 1.2's final database placed and repaired, its detailed route unfinished; no sign-off run
+     - +3.0 (estimated)
+     - 0 (estimated)
+     - +3.6 (estimated)
+     - not run
+     - not finished
+     - 9 added to release 1.2's final database
+     - 36,028

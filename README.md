@@ -25,9 +25,9 @@ run builds it again from synthesis and signs it off: setup +6.0 ps
 at SS and hold +6.2 ps at FF, as in route run 05.
 
 Release 1.3, the release fix, is **not signed off**. Its RTL and bench
-changes pass the bench, but its layout ECO has not run on release 1.2's
-final database, and no sign-off run of its configuration has gone past lock,
-design and bench (release fix run 01).
+changes pass the bench. Its layout ECO on release 1.2's final database was
+started in release fix run 02 and did not finish, and no sign-off run of its
+configuration has gone past lock, design and bench.
 
 ![Route run 05](runs/route-05/layout.png)
 
@@ -55,17 +55,19 @@ adds `test=reset_ports` and `test=map_top`, which fail on release 1.2's RTL
 and pass on release 1.3's, and `make rf-function` passes. `make signoff`
 ends with the release fix configuration, `signoff/bpf_core_release_fix.toml`.
 
-Its state, from release fix run 01 ([record](runs/release-fix-01/record.rst)):
+Its state, from release fix runs 01 ([record](runs/release-fix-01/record.rst))
+and 02 ([record](runs/release-fix-02/record.rst)):
 
 | item | state |
 |---|---|
-| bench, 16 runs on release 1.3's RTL | pass |
-| the two new runs on release 1.2's RTL | fail, as they must |
-| SRAM check derate, on release 1.1's routed database | costs 5 ps at each SRAM input: hold at FF +5.8 to +0.8 ps, setup at SS +85.6 to +80.6 ps |
-| splice and layout ECO | tried on release 1.1's routed database only: 14 cells added, none moved, the worst SRAM input at +3.4 ps of hold at FF after repair (estimated); its detailed route stopped on DRT-1231, and the fallback full route was stopped unfinished |
-| layout ECO on release 1.2's final database, final views, own checks | not run |
+| bench, 16 runs on release 1.3's RTL | pass (run 01) |
+| the two new runs on release 1.2's RTL | fail, as they must (run 01) |
+| release 1.2's final views with the SRAM check derate | hold at FF **-3.2 ps** at one SRAM input (+1.8 ps without it); the worst SRAM input at SS keeps +75.9 ps of setup (run 02) |
+| splice on release 1.2's final database | 6 cells added, the four registers renamed, the top check matched on 512 patterns (run 02) |
+| placement and repair of the layout ECO | 9 cells added, none moved; setup at SS -63.8 ps when placed, on paths from the core reset synchronizer through the gated `map_req_valid` into the map cache's logic, and +3.0 ps after 80 Vt swaps; hold at FF +3.6 ps after 3 hold buffers (estimated parasitics, run 02) |
+| detailed route, Vt swap, final views, own checks | not finished: the detailed route was still running when the session ended (run 02) |
 | whole sign-off run of the release fix configuration | not run |
-| release run (one `make signoff` from a fresh clone) | started at 15bcec6 and stopped in release 1.1's routed ECO, since this machine's stages took 1.4 to 1.8 times as long as fault-verdict run 03's and the run could not end in the time available |
+| release run (one `make signoff` from a fresh clone) | not run: on the machine of runs 01 and 02 every stage took about twice as long as in fault-verdict run 03, and the whole target needs about 8 hours there |
 
 ## Release 1.2
 
@@ -282,7 +284,12 @@ The routed ECO stage has a thread count of its own, `ECO_THREADS` (default
 `make signoff`). On 10 threads a clean rebuild reaches the routed database in about 75
 minutes, and the routed ECO takes about 55 minutes, at up to 30 GB, so
 nothing else heavy should run beside it (a detailed route beside a sign-off
-run was killed for memory once). The Vt swap after it is a stage of its own
+run was killed for memory once). A sign-off part, the sign-off run with the
+views and own checks beside it, needs more than 13 GB, and a layout ECO's
+router up to 32.3 GB, so `make signoff` runs the sign-off parts after all
+the layout work (release fix run 02). On the machine of release fix runs 01
+and 02 every stage took about twice as long: the routed ECO 118 minutes and
+the fault-verdict ECO 107. The Vt swap after it is a stage of its own
 (`build/eco/vt.sha`), so a change to it does not route again. The thread counts are part of
 each stage's inputs, so every later target must be given the counts that
 built the views, or the flow starts again from placement. That holds for the
