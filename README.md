@@ -18,7 +18,11 @@ and a new ID, made as an ECO on release 1.1's final database: setup
 +3.1 ps at SS, hold +1.8 ps at FF, no transition or capacitance
 miss, and DRC, LVS, equivalence with the patched RTL, IR drop, routing, the
 frozen layout of release 1.1, the bench on RTL and netlists, coverage and
-mutants (26 of 30) all pass.
+mutants (26 of 30) all pass. Release 1.2 has two known faults, which
+release 1.3 mends (below), and its constraints give the SRAMs' setup and
+hold checks no derate: with the 10% that sign-off's constraint rule asks
+for on instances with only a typical view, its hold at FF is **-3.2 ps** at
+one SRAM input, a miss listed in `signoff/pending`.
 
 Release 1.1 (commit 3a6ffab) is the previous signed-off release. The same
 run builds it again from synthesis and signs it off: setup +6.0 ps
@@ -200,8 +204,8 @@ project's own checks on those views in the same `make signoff`. Release
 | target | specification | measured (fault-verdict run 03) | status |
 |---|---|---|---|
 | `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS +3.1 ps at SS, no failing endpoint of 33,922 timed | met |
-| hold, both modes | no negative slack at SS and FF | +1.8 ps at FF, +14.9 ps at SS | met |
-| scan shift | 100 MHz | setup +3,899 ps at SS, hold +1.8 ps at FF; shift simulation of the final netlist passes on all 8 chains | met |
+| hold, both modes | no negative slack at SS and FF | **-3.2 ps** at FF at `memory.u_slots.g_slot[1].u_odd` `wdata_in[18]` with the SRAM checks derated by 10% (release fix run 02, `func`); +1.8 ps at FF and +14.9 ps at SS without the derate | **not met** (release 1.3 mends it) |
+| scan shift | 100 MHz | setup +3,899 ps at SS, hold +1.8 ps at FF without the SRAM check derate (not measured with it); shift simulation of the final netlist passes on all 8 chains | setup met; hold as the row above |
 | benchmark filter, slot ready to verdict | at most 56 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
@@ -224,7 +228,9 @@ project's own checks on those views in the same `make signoff`. Release
 
 The spread of 48.6 ps over the `clk_core` port registers at SS is
 reported by the own clock check and not judged; sign-off measures port skew
-from the tree's mean and passes it. `signoff/pending` is empty.
+from the tree's mean and passes it. `signoff/pending` lists the hold miss at
+FF with the SRAM check derate as a project row; sign-off's own configuration
+for release 1.2 carries no check derate and passes.
 
 
 ## Layout of the repository
