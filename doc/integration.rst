@@ -11,7 +11,10 @@ below are for one copy.
 The block is signed off. Release 1.2 is built from fault-verdict run 03, which
 makes the fault-verdict ECO on the final database of release 1.1. Its whole
 sign-off run ends SIGNOFF PASS with setup +3.1 ps at SS and hold +1.8 ps at
-FF, and with no transition, DRC, LVS, equivalence or IR-drop miss. The
+FF, and with no transition, DRC, LVS, equivalence or IR-drop miss. With the
+SRAMs' setup and hold checks derated by 10%, which its constraints leave
+out, its hold at FF is -3.2 ps at one SRAM input (section Hand-off views,
+the SRAM bullet): a miss that release 1.3 mends. The
 measured figures in these notes come from the final views of that run, with
 extracted parasitics, after its layout ECO and Vt swap, except where route
 run 05 is named. Route run 05 built release 1.1, whose clock tree release 1.2
