@@ -20,7 +20,7 @@ extracted parasitics, after its layout ECO and Vt swap, except where route
 run 05 is named. Route run 05 built release 1.1, whose clock tree release 1.2
 keeps apart from the new leaf of its 32 FAULT_VERDICT registers. Release
 1.3, the release fix, is not signed off and its views are not handed over:
-its release run has not been made.
+its release run has not ended.
 
 Outline and pins
 ----------------

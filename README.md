@@ -28,13 +28,18 @@ Release 1.1 (commit 3a6ffab) is the previous signed-off release. The same
 run builds it again from synthesis and signs it off: setup +6.0 ps
 at SS and hold +6.2 ps at FF, as in route run 05.
 
-Release 1.3, the release fix, is **not signed off**, since its release run
-has not been made. In the development build of release fix run 03 its
-layout ECO on release 1.2's final database routed clean, and its whole
-sign-off run ended `SIGNOFF PASS bpf_core_release_fix: 29 passed`, with
-setup +4.3 ps at SS and hold +2.5 ps at FF with the SRAM checks derated.
-One `make signoff` from a fresh clone needs about 10 hours on the machine of
-release fix runs 01 to 03, and no run of that length has been made there.
+Release 1.3, the release fix, is **not signed off**: its release run,
+release fix run 04 ([record](runs/release-fix-04/record.rst)), has not
+ended. It is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone at
+commit eb8c6eb, made in parts on a machine where the whole run takes about
+10 hours; each part starts the same command again in the same clone, so
+that make's stage stamps make each stage once. Its first part rebuilt
+release 1.1 to its final views, with the stage reports of the development
+build, and was stopped in the fault-verdict layout ECO. In the development
+build of release fix run 03 the release fix ECO on release 1.2's final
+database routed clean, and its whole sign-off run ended
+`SIGNOFF PASS bpf_core_release_fix: 29 passed`, with setup +4.3 ps at SS
+and hold +2.5 ps at FF with the SRAM checks derated.
 
 ![Route run 05](runs/route-05/layout.png)
 
@@ -63,9 +68,10 @@ and pass on release 1.3's, and `make rf-function` passes. `make signoff`
 ends with the release fix configuration, `signoff/bpf_core_release_fix.toml`.
 
 Its state, from release fix runs 01 ([record](runs/release-fix-01/record.rst)),
-02 ([record](runs/release-fix-02/record.rst)) and 03
-([record](runs/release-fix-03/record.rst)). Runs 02 and 03 are development
-builds, not release runs:
+02 ([record](runs/release-fix-02/record.rst)), 03
+([record](runs/release-fix-03/record.rst)) and 04
+([record](runs/release-fix-04/record.rst)). Runs 02 and 03 are development
+builds, not release runs; run 04 is the release run:
 
 | item | state |
 |---|---|
@@ -77,7 +83,7 @@ builds, not release runs:
 | detailed route and Vt swap | 0 router violations in 90 minutes on 14 threads; setup at SS -36.6 ps after the route and +4.3 ps after 18 Vt swaps (run 03) |
 | whole sign-off run of the release fix configuration | `SIGNOFF PASS bpf_core_release_fix: 29 passed`: setup +4.3 ps at SS, hold +2.5 ps at FF at two SRAM inputs with the check derate; 13 cells added, 4 removed (the renamed registers), 98 resized, none moved; mutants 26 of 30, 20 of 20 in control (run 03) |
 | hand-off views and own checks | all written and all pass; `clk_core` port registers at 248.8 to 298.6 ps at SS (run 03) |
-| release run (one `make signoff` from a fresh clone) | not made: about 10 hours on the machine of runs 01 to 03, whose stages take about twice as long as in fault-verdict run 03 |
+| release run (one `make signoff` from a fresh clone at eb8c6eb, in parts) | run 04, not ended: part 1 made release 1.1 to its final views in 4 h 39 min, its stage reports equal to the development build's, and was stopped in the fault-verdict layout ECO; about 5.5 hours remain on this machine |
 | release 1.3 laid out anew instead | tried in run 03: setup at SS -81.0 ps at global route against release 1.1's -33.9 ps on the same flow, -61.3 ps with the tree builder's delay buffer ahead of the register tree taken out; stopped before the detailed route |
 
 ## Release 1.2
