@@ -10,9 +10,10 @@ with nothing in the clone changed between the parts. make's stage stamps then
 make each stage once, from the same sources, as an uninterrupted run would,
 and a stage that was cut off is made again from its start.
 
-The run has not ended. No configuration has a verdict yet, and release 1.3
-is not signed off. Its layout picture and verdict lines come with the part
-that ends it.
+The run ended after its first part, with no verdict. At the start of the
+next part the clone and its build folder were no longer on the machine, so
+no part 2 could continue it, and the release run started again from a fresh
+clone at eb8c6eb as release fix run 05 (`record <../release-fix-05/record.rst>`_).
 
 Parts
 -----
@@ -35,9 +36,10 @@ Parts
 
 Part 1 was stopped by a TERM signal to make's process group, since the
 machine could not be given to the run for the rest of it, about 5.5 hours
-(section Wall time). make removed nothing that the next part needs: the
-stopped stage had written no database, and its stamp (``inputs.sha``) is
-unchanged, so the next part makes that stage again from its start.
+(section Wall time). make removed nothing that a next part would have
+needed: the stopped stage had written no database, and its stamp
+(``inputs.sha``) was unchanged, so a next part in the same clone would have
+made that stage again from its start.
 
 Stages of part 1
 ----------------
