@@ -8,19 +8,15 @@ cache through the north edge, and is configured and tested through the south
 edge. The chip supplies two clocks and two resets to each copy. All figures
 below are for one copy.
 
-The block is signed off. Release 1.2 is built from fault-verdict run 03, which
-makes the fault-verdict ECO on the final database of release 1.1. Its whole
-sign-off run ends SIGNOFF PASS with setup +3.1 ps at SS and hold +1.8 ps at
-FF, and with no transition, DRC, LVS, equivalence or IR-drop miss. With the
-SRAMs' setup and hold checks derated by 10%, which its constraints leave
-out, its hold at FF is -3.2 ps at one SRAM input (section Hand-off views,
-the SRAM bullet): a miss that release 1.3 mends. The
-measured figures in these notes come from the final views of that run, with
-extracted parasitics, after its layout ECO and Vt swap, except where route
-run 05 is named. Route run 05 built release 1.1, whose clock tree release 1.2
-keeps apart from the new leaf of its 32 FAULT_VERDICT registers. Release
-1.3, the release fix, is not signed off and its views are not handed over:
-its release run has not ended.
+The block is signed off. Release 1.3 is built from release fix run 05,
+which makes the release fix ECO on the final database of release 1.2, itself
+an ECO on release 1.1's. Its whole sign-off run ends SIGNOFF PASS with setup
++4.3 ps at SS and hold +2.5 ps at FF, with the SRAMs' setup and hold
+checks derated by 10%, and with no transition, DRC, LVS, equivalence or
+IR-drop miss. The measured figures in these notes come from the final views
+of that run, with extracted parasitics, after its layout ECO and Vt swap,
+except where route run 05 is named. Route run 05
+built release 1.1, whose clock tree releases 1.2 and 1.3 keep.
 
 Outline and pins
 ----------------
@@ -179,7 +175,7 @@ the pins.
    :header-rows: 1
 
    * - figure
-     - fault-verdict run 03
+     - release fix run 05
    * - static IR drop, worst rail
      - 0.80%
    * - power on the benchmark workload at TT
@@ -230,7 +226,7 @@ the registers, midway between early and late arrival.
    * - ``clk_core``
      - SS
      - 261.3 ps
-     - 248.6 to 297.2 ps
+     - 248.8 to 298.6 ps
    * - ``clk_core``
      - TT
      - 194.6 ps
@@ -242,7 +238,7 @@ the registers, midway between early and late arrival.
    * - ``clk_cfg``
      - SS
      - 264.6 ps
-     - 261.1 to 270.8 ps
+     - 261.1 to 270.9 ps
    * - ``clk_cfg``
      - TT
      - 192.6 ps
@@ -252,12 +248,12 @@ the registers, midway between early and late arrival.
      - 151.4 ps
      - 146.8 to 156.7 ps
 
-The port registers at SS are figures of fault-verdict run 03, from the
+The port registers at SS are figures of release fix run 05, from the
 layout's clock check, which measures only SS and FF. The means, from the
 sign-off run, and the port registers at FF are figures of route run 05, where
 the port registers of ``clk_core`` lie within 37.3 ps of the mean at SS. The
 TT model includes the tree's delay at TT in its arcs. The plan was an
-insertion delay under 300 ps, and fault-verdict run 03 meets it with 2.8 ps
+insertion delay under 300 ps, and release fix run 05 meets it with 1.4 ps
 to spare. The ``clk_core`` tree has BUFx16f at its root and on its trunk,
 which lowered the estimated mean at SS by 32.6 ps on one placement.
 
@@ -270,8 +266,8 @@ therefore put a chain of ``BUFx2_ASAP7_75t_L`` buffers right behind the
 FF. The tree stage sets the length on estimated wires, and the routed ECO
 measures both means again on the extracted parasitics and takes buffers out
 of the chain, or adds them. In route run 05 the routed database had 10
-buffers in the chain and the ECO took one out, and release 1.2 keeps that
-chain. In the final views of route run 05 ``clk_cfg`` arrives 3.3 ps after
+buffers in the chain and the ECO took one out, and releases 1.2 and 1.3 keep
+that chain. In the final views of route run 05 ``clk_cfg`` arrives 3.3 ps after
 ``clk_core`` at SS (means of 264.6 and 261.3 ps) and 7.5 ps before it at FF
 (151.4 and 158.9 ps); one buffer of the chain is worth 19.2 ps at SS and
 10.5 ps at FF. The crossing paths see that
@@ -316,7 +312,17 @@ leaves reset halted (STATUS reads 0x2) and runs nothing until the host writes
 RUN. The program store keeps its program over either reset.
 
 During a core reset the ingress, verdict and map ports accept and offer
-nothing, and ``pkt_tready`` is low. A core reset clears the map channel at
+nothing, and ``pkt_tready`` is low. ``pkt_tready``, ``verdict_valid``,
+``map_req_valid`` and ``map_rsp_ready`` each pass an AND gate with the
+synchronized core reset after their register, as the five handshakes of the
+configuration port do with the configuration reset, so they are low from the
+second ``clk_core`` edge after ``rst_core_n`` falls. That gate puts the reset
+tree on their clock to output. In release fix run 05 the block's own clock to
+output at SS, from the clock pin with the derates in, is 707 to 716 ps for
+``map_req_valid`` and ``map_rsp_ready`` and 775 to 798 ps for
+``pkt_tready`` and ``verdict_valid``, and the earliest at FF is 275 to
+308 ps over the four. ``map_rsp_ready`` is the block's worst output at SS,
+with +23.9 ps of setup against its budget below. A core reset clears the map channel at
 both ends, and the map memory must drop any response that it owes.
 
 Port budgets
@@ -417,7 +423,7 @@ A program cannot end while the previous verdict is still held, so no verdict
 is lost or passed by a later one. Order holds within one copy only.
 
 A faulted packet's verdict depends on the release. In release 1.1 every
-fault gives verdict 0, the drop verdict. In release 1.2 a window fault still
+fault gives verdict 0, the drop verdict. From release 1.2 on, a window fault still
 gives 0, and an access fault, the instruction limit or a jump outside the
 program gives the value of FAULT_VERDICT, zero-extended to 64 bits. The
 register resets to 0, so until the host writes it the dispatcher sees
@@ -425,7 +431,8 @@ exactly what release 1.1 gives. A capture path that wants such packets sent
 to the host sets FAULT_VERDICT to a verdict that it routes there. The
 dispatcher can't tell that verdict from a program that returns the same
 value with EXIT, and the counters OTHER_FAULTS and VERDICTS tell them apart
-only in total. A driver reads ID first: 0x4250_4602 means release 1.2, and
+only in total. A driver reads ID first: 0x4250_4602 means release 1.2 or
+1.3, and
 in release 1.1 (0x4250_4601) a write to 0x0018 is taken with OKAY and
 ignored.
 
@@ -433,7 +440,7 @@ For example, if the dispatcher holds ``verdict_ready`` low, the copy finishes
 its current program and holds that verdict. It then takes packets into its
 three other slots, and ``pkt_tready`` stays low from then until the held
 verdict is taken. On the benchmark filter ``verdict_valid`` rises 48 cycles
-after the last beat of a packet is accepted (fault-verdict run 03).
+after the last beat of a packet is accepted (release fix run 05).
 
 The map memory sees at most one refill request at a time. ``map_req_valid``
 and ``map_req_addr`` hold until ``map_req_ready``, and the copy then holds
@@ -445,8 +452,9 @@ Margins for flat timing
 Hold repair after the tree and after global routing aims at 10 ps over the
 8 ps hold uncertainty, because detailed routing moves fast-corner hold by a
 few ps. The routed ECO then repairs the last misses with a margin of 3 ps.
-In the final views of fault-verdict run 03 the worst hold path keeps 1.8 ps
-over the 8 ps uncertainty at FF, in both modes.
+In the final views of release fix run 05 the worst hold path keeps 2.5 ps
+over the 8 ps uncertainty at FF, in both modes, with the SRAMs' setup and
+hold checks derated by 10%.
 
 .. list-table::
    :header-rows: 1
@@ -459,25 +467,25 @@ over the 8 ps uncertainty at FF, in both modes.
      - FF setup
      - FF hold
    * - ``func``
-     - +3.1 ps
-     - +14.9 ps
-     - +212.6 ps
-     - +14.0 ps
-     - +297.8 ps
-     - +1.8 ps
+     - +4.3 ps
+     - +13.5 ps
+     - +158.9 ps
+     - +13.9 ps
+     - +237.3 ps
+     - +2.5 ps
    * - ``shift``
-     - +3,898.5 ps
-     - +14.9 ps
-     - +3,931.0 ps
-     - +14.0 ps
-     - +3,948.8 ps
-     - +1.8 ps
+     - +3,896.9 ps
+     - +13.5 ps
+     - +3,929.7 ps
+     - +13.9 ps
+     - +3,947.9 ps
+     - +2.5 ps
 
-These are the worst slacks of fault-verdict run 03 by mode and corner. A top
+These are the worst slacks of release fix run 05 by mode and corner. A top
 that times the copies flat, from the netlist and the SPEF, with 8 ps of hold
 uncertainty and the same derates sees the same margins inside each copy.
 Anything that the top adds on the block's clock paths beyond that, as more
-uncertainty or a larger derate, comes out of the 1.8 ps, and the hold misses
+uncertainty or a larger derate, comes out of the 2.5 ps, and the hold misses
 it causes lie inside the block, where the top cannot repair them. At the
 ports the inputs must not change before the block's mean clock arrival, and
 the outputs change no earlier than 8 ps after it.
@@ -516,7 +524,7 @@ needs a lockup latch. The second stage of each reset synchronizer follows its
 first stage in the chain, and no chain ends on a first stage. The shift
 simulation of the final netlist (``make scan-sim``, part of ``make
 own-checks``) prints the inversions of each chain, which the test patterns
-must follow, and in fault-verdict run 03 it passed on all 8 chains.
+must follow, and in release fix run 05 it passed on all 8 chains.
 
 In shift both clocks run at 100 MHz with rising edges aligned and
 ``scan_en`` is high, which opens all clock gates. Loading the longest chain
@@ -666,14 +674,12 @@ of the block. When using the models, note the following.
 * The SRAMs have typical views only, and SS and FF figures of a path
   through a macro are estimates. This holds for the block's sign-off too,
   which is why its constraints double the derate on the SRAMs'
-  clock-to-output arcs. Release 1.2 leaves the SRAMs' setup and hold checks
-  without a derate. Derated by 10%, they cost 5 ps at each SRAM input. On
-  release 1.2's final views, hold at FF at the worst one,
-  ``memory.u_slots.g_slot[1].u_odd`` ``wdata_in[18]``, falls from +1.8 to
-  -3.2 ps (release fix run 02). Release 1.3's constraints derate those
-  checks, and its ECO repairs hold with them. In the development build of
-  release fix run 03, not a release run, its hold at FF is +2.5 ps at the
-  same SRAM and at ``memory.u_stack.u_macro``.
+  clock-to-output arcs and derate the SRAMs' setup and hold checks by 10%.
+  The worst hold path at FF ends at an SRAM input,
+  ``memory.u_stack.u_macro`` ``waddr_in[5]``, with +2.5 ps. Release 1.2's constraints
+  leave those checks without a derate, and with it its hold at FF is -3.2
+  ps at ``memory.u_slots.g_slot[1].u_odd`` ``wdata_in[18]`` (release fix run
+  02).
 * The derates are in the arcs. A top that derates all cells derates the
   models' clock to output a second time, unless it gives their cell a derate
   of 1.0.
@@ -686,5 +692,5 @@ of the block. When using the models, note the following.
   OpenSTA takes the block's clock tree off its clock-to-output arcs but not
   off its setup and hold arcs.
 
-No SLVT cell is used at any stage, and fault-verdict run 03 has none in its
+No SLVT cell is used at any stage, and release fix run 05 has none in its
 GDS.

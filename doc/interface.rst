@@ -3,11 +3,16 @@ Allier-BPF interface specification
 
 ``bpf_core`` has four interfaces: packet ingress and verdicts on the west
 edge, map refill on the north edge and the AXI4-Lite configuration port on the
-south edge. Every port is registered next to its pin.
+south edge. Every port is registered next to its pin, and ``pkt_tready``,
+``verdict_valid``, ``map_req_valid`` and ``map_rsp_ready``, as the five
+configuration handshakes do, then pass a gate with the synchronized reset.
 
-This document describes release 1.2, which adds the FAULT_VERDICT register
-and a new ID value to release 1.1. Where the two releases differ, the sections
-below say which release a statement is about.
+This document describes release 1.3. Release 1.2 added the FAULT_VERDICT
+register and a new ID value to release 1.1, and release 1.3 mends two of
+its faults: those four outputs stayed high for one edge too many at a core
+reset, and a map load that crossed into the last line of the map space
+ended as an access fault. Where releases differ, the sections below say
+which release a statement is about.
 
 Ports
 -----
@@ -174,8 +179,8 @@ EXIT while the previous verdict is still held, so verdicts are never lost
 and come in packet order.
 
 The verdict of EXIT is r0, and a window fault gives verdict 0, the drop
-verdict, in both releases. In release 1.1 every other fault gives verdict 0
-as well. In release 1.2 an access fault, the instruction limit or a jump
+verdict, in every release. In release 1.1 every other fault gives verdict 0
+as well. From release 1.2 on, an access fault, the instruction limit or a jump
 outside the program gives the value of FAULT_VERDICT, zero-extended to 64
 bits. These are the faults that OTHER_FAULTS counts. At its reset value
 FAULT_VERDICT leaves the verdicts as they are in release 1.1. A program that
@@ -199,7 +204,7 @@ data of a write may come in either order. Responses are OKAY (0) or SLVERR
 (2). ``cfg_wstrb`` must be all ones, and a write with any other strobe gets
 SLVERR and changes nothing, at an unmapped address too. Unmapped addresses
 read 0 and ignore writes, with OKAY. A write to a read-only register is
-ignored with OKAY. Release 1.2 places FAULT_VERDICT at 0x0018, which is
+ignored with OKAY. Releases 1.2 and 1.3 place FAULT_VERDICT at 0x0018, which is
 unmapped in release 1.1, so there a write to it gets OKAY and has no effect.
 A driver therefore reads the revision in the low byte of ID before it uses
 FAULT_VERDICT.
@@ -222,7 +227,7 @@ nothing.
      - ID
      - cfg
      - RO
-     - 0x4250_4602 in release 1.2, 0x4250_4601 in release 1.1
+     - 0x4250_4602 in releases 1.2 and 1.3, 0x4250_4601 in release 1.1
      - block identifier, with the revision in the low byte
    * - 0x0004
      - CTRL
@@ -264,7 +269,7 @@ nothing.
      - core
      - RW, written while halted
      - 0
-     - release 1.2 only. Verdict of the faults that OTHER_FAULTS counts,
+     - releases 1.2 and 1.3 only. Verdict of the faults that OTHER_FAULTS counts,
        bits 31 to 0 (see Verdicts)
    * - 0x0020, 0x0024
      - PACKETS
@@ -376,7 +381,7 @@ Requests that meet
      - SLVERR, store unchanged
    * - RUN and HALT in one write
      - HALT wins
-   * - FAULT_VERDICT write while running (release 1.2)
+   * - FAULT_VERDICT write while running (releases 1.2 and 1.3)
      - SLVERR, register unchanged
    * - INVALIDATE while running
      - SLVERR, cache unchanged

@@ -241,11 +241,21 @@ estimated parasitics; routed figures use extracted ones.
      - 36,028
    * - release-fix-04 (part 1)
      - eb8c6eb, the release run of release 1.3 in a fresh clone, default thread counts; in parts
-     - release 1.1 from synthesis to its final views, stage reports equal to the development build's; the fault-verdict layout ECO cut off when part 1 was stopped; no verdict yet
+     - release 1.1 from synthesis to its final views, stage reports equal to the development build's; the fault-verdict layout ECO cut off when part 1 was stopped; ended there without a verdict, since its clone was gone before part 2
      - +6.0 (release 1.1)
      - 0
      - +6.2 (release 1.1)
      - 0
      - 0 (routed)
      - not counted in this part
+     - 36,028
+   * - release-fix-05
+     - eb8c6eb, the release run of release 1.3 in a fresh clone, default thread counts
+     - all three configurations built and signed off: SIGNOFF PASS bpf_core_release_fix, 29 passed; views and own checks pass
+     - +4.3
+     - 0
+     - +2.5 (SRAM checks derated)
+     - 0
+     - 0 (routed), DRC passes
+     - 66,712
      - 36,028

@@ -9,37 +9,33 @@ in order to two ALUs and a load/store pipe, and commits in order from a
 direct-mapped map cache sit in 18 SRAM macros. The block is built flat on
 ASAP7 without SLVT cells at 830.08 MHz.
 
-Release 1.2 is **signed off**. Fault-verdict run 03, one uninterrupted
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone at commit cc599a2
-with its default thread counts, ends with `SIGNOFF PASS bpf_core: 28 passed` for release 1.1 and
-`SIGNOFF PASS bpf_core_fault_verdict: 29 passed` for release 1.2, and every one of the project's own checks
-passes on both sets of views. Release 1.2 adds the FAULT_VERDICT register
-and a new ID, made as an ECO on release 1.1's final database: setup
-+3.1 ps at SS, hold +1.8 ps at FF, no transition or capacitance
-miss, and DRC, LVS, equivalence with the patched RTL, IR drop, routing, the
-frozen layout of release 1.1, the bench on RTL and netlists, coverage and
-mutants (26 of 30) all pass. Release 1.2 has two known faults, which
-release 1.3 mends (below), and its constraints give the SRAMs' setup and
-hold checks no derate: with the 10% that sign-off's constraint rule asks
-for on instances with only a typical view, its hold at FF is **-3.2 ps** at
-one SRAM input, a miss listed in `signoff/pending`.
+Release 1.3 is **signed off**. Release fix run 05
+([record](runs/release-fix-05/record.rst)), one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone at commit eb8c6eb, the
+release commit, with its default thread counts, ends with
+`SIGNOFF PASS bpf_core: 27 passed` for release 1.1,
+`SIGNOFF PASS bpf_core_fault_verdict: 28 passed` for release 1.2 and
+`SIGNOFF PASS bpf_core_release_fix: 29 passed` for release 1.3, and every
+hand-off view and every one of the project's own checks passes on all three
+sets of views. The first two runs found no locked limits beside the clone
+and left the lock check out as not applicable; the release fix
+configuration's run compared them and passed, and `signoff run --only lock`
+of all three configurations at eb8c6eb passes. Release 1.3 mends two faults
+of release 1.2 and derates the SRAMs' setup and hold checks by 10%. It is an ECO on release 1.2's final
+database: setup +4.3 ps at SS, hold +2.5 ps at FF with the SRAM checks
+derated, no transition or capacitance miss, and DRC, LVS, equivalence with
+the patched RTL, IR drop, routing, the frozen layout of releases 1.1 and
+1.2, the bench on RTL and netlists, coverage and mutants (26 of 30) all
+pass.
 
-Release 1.1 (commit 3a6ffab) is the previous signed-off release. The same
-run builds it again from synthesis and signs it off: setup +6.0 ps
-at SS and hold +6.2 ps at FF, as in route run 05.
-
-Release 1.3, the release fix, is **not signed off**: its release run,
-release fix run 04 ([record](runs/release-fix-04/record.rst)), has not
-ended. It is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone at
-commit eb8c6eb, made in parts on a machine where the whole run takes about
-10 hours; each part starts the same command again in the same clone, so
-that make's stage stamps make each stage once. Its first part rebuilt
-release 1.1 to its final views, with the stage reports of the development
-build, and was stopped in the fault-verdict layout ECO. In the development
-build of release fix run 03 the release fix ECO on release 1.2's final
-database routed clean, and its whole sign-off run ended
-`SIGNOFF PASS bpf_core_release_fix: 29 passed`, with setup +4.3 ps at SS
-and hold +2.5 ps at FF with the SRAM checks derated.
+Release 1.2 (commit cc599a2, fault-verdict run 03) and release 1.1 (commit
+3a6ffab, route run 05) are the previous signed-off releases. The same run
+builds both again and signs them off with the figures of their own release
+runs: setup +3.1 ps at SS and hold +1.8 ps at FF for release 1.2, and
++6.0 ps and +6.2 ps for release 1.1. Release 1.2 keeps the two faults
+that release 1.3 mends, and its constraints give the SRAMs' setup and hold
+checks no derate: with the 10% of release 1.3, its hold at FF is -3.2 ps
+at one SRAM input (release fix run 02).
 
 ![Route run 05](runs/route-05/layout.png)
 
@@ -67,24 +63,63 @@ adds `test=reset_ports` and `test=map_top`, which fail on release 1.2's RTL
 and pass on release 1.3's, and `make rf-function` passes. `make signoff`
 ends with the release fix configuration, `signoff/bpf_core_release_fix.toml`.
 
-Its state, from release fix runs 01 ([record](runs/release-fix-01/record.rst)),
-02 ([record](runs/release-fix-02/record.rst)), 03
-([record](runs/release-fix-03/record.rst)) and 04
-([record](runs/release-fix-04/record.rst)). Runs 02 and 03 are development
-builds, not release runs; run 04 is the release run:
+The layout change is an ECO on release 1.2's final database, with every
+existing cell kept in its place and the clock tree frozen.
+`eco/release_fix/splice.py` edits the database: the four output registers
+take their names in the patched RTL and each drives its pin through a gate
+with the synchronized core reset, and the top-of-space check of `bpf_lsu` is
+held to the first line. `eco/release_fix/eco.tcl` then places the new cells
+and hold buffers on free sites, repairs setup by Vt swap and hold with the
+SRAM check derate, keeps release 1.2's wires on the signal nets of paths
+within 30 ps of failing at SS, routes every other net again from its guides,
+extracts and swaps Vt once more. `make rf-final` builds the final views
+under `build/release_fix/design/build/final`.
 
-| item | state |
-|---|---|
-| bench, 16 runs on release 1.3's RTL | pass (run 01) |
-| the two new runs on release 1.2's RTL | fail, as they must (run 01) |
-| release 1.2's final views with the SRAM check derate | hold at FF **-3.2 ps** at one SRAM input (+1.8 ps without it); the worst SRAM input at SS keeps +75.9 ps of setup (run 02) |
-| splice on release 1.2's final database | 6 cells added, the four registers renamed, the top check matched on 512 patterns (run 02) |
-| placement and repair of the layout ECO | 9 cells added, none moved; setup at SS -63.8 ps when placed, on paths from the core reset synchronizer through the gated `map_req_valid` into the map cache's logic, and +3.0 ps after 80 Vt swaps; hold at FF +3.6 ps after 3 hold buffers (estimated parasitics, run 02) |
-| detailed route and Vt swap | 0 router violations in 90 minutes on 14 threads; setup at SS -36.6 ps after the route and +4.3 ps after 18 Vt swaps (run 03) |
-| whole sign-off run of the release fix configuration | `SIGNOFF PASS bpf_core_release_fix: 29 passed`: setup +4.3 ps at SS, hold +2.5 ps at FF at two SRAM inputs with the check derate; 13 cells added, 4 removed (the renamed registers), 98 resized, none moved; mutants 26 of 30, 20 of 20 in control (run 03) |
-| hand-off views and own checks | all written and all pass; `clk_core` port registers at 248.8 to 298.6 ps at SS (run 03) |
-| release run (one `make signoff` from a fresh clone at eb8c6eb, in parts) | run 04, not ended: part 1 made release 1.1 to its final views in 4 h 39 min, its stage reports equal to the development build's, and was stopped in the fault-verdict layout ECO; about 5.5 hours remain on this machine |
-| release 1.3 laid out anew instead | tried in run 03: setup at SS -81.0 ps at global route against release 1.1's -33.9 ps on the same flow, -61.3 ps with the tree builder's delay buffer ahead of the register tree taken out; stopped before the detailed route |
+Release fix run 05 ([record](runs/release-fix-05/record.rst)) is the release
+run, and gives the figures below from the release fix configuration's whole
+sign-off run, its hand-off views and its own checks. Release fix runs 01 to
+03 ([01](runs/release-fix-01/record.rst), [02](runs/release-fix-02/record.rst),
+[03](runs/release-fix-03/record.rst)) found the recipe in development builds,
+and release fix run 04 ([record](runs/release-fix-04/record.rst)) is a
+release run that ended after its first part.
+
+![Release fix run 05](runs/release-fix-05/layout.png)
+
+Release fix run 05: the ECO's cells in magenta, the rest as in route run 05.
+
+| figure | release 1.2 (fault-verdict run 03) | release 1.3 (release fix run 05) |
+|---|---|---|
+| SRAM setup and hold checks derated by 10% | no | yes |
+| cells added | 341 against release 1.1 | 13 |
+| cells removed | 0 | 4 (the four renamed registers) |
+| cells resized (Vt swaps) | 284 | 98 |
+| cells moved | 0 | 0 (goal at most 0) |
+| nets rerouted | 51,952 | 46,382 |
+| router violations | 0 | 0 |
+| setup, `func` at SS / TT / FF | +3.1 / +212.6 / +297.8 ps | +4.3 / +158.9 / +237.3 ps |
+| hold, `func` at SS / TT / FF | +14.9 / +14.0 / +1.8 ps | +13.5 / +13.9 / +2.5 ps |
+| setup, `shift` at SS / TT / FF | +3,898.5 / +3,931.0 / +3,948.8 ps | +3,896.9 / +3,929.7 / +3,947.9 ps |
+| hold, `shift` at SS / TT / FF | +14.9 / +14.0 / +1.8 ps | +13.5 / +13.9 / +2.5 ps |
+| placed cells | 66,703 | 66,712 |
+| utilization | 56.5% | 56.5% |
+| wire length | 549,198 um | 549,520 um |
+| power on the workload, TT | 110.3 mW | 110.3 mW |
+| IR drop | 0.80% | 0.80% |
+
+Hold at FF is worst at `memory.u_stack.u_macro` `waddr_in[5]`, an SRAM
+input, and setup at SS at `pipe.u_issue.xm_data[20]`, a register path of the
+issue select. At TT the worst setup
+endpoint is the gated `map_rsp_ready` (+158.9 ps), and at SS it keeps
++23.9 ps. It and `map_req_valid` now come from the core reset synchronizer
+through the reset tree and the new gates. Every check of the sign-off run
+passes but antenna, rebuilt, levels, faults and record, which have nothing
+to judge here, the frozen placement, clock tree and top metal among them.
+The bench adds `test=reset_ports` and `test=map_top`, which fail on release
+1.2's RTL (release fix run 01) and pass on release 1.3's,
+and coverage and mutants keep their bars. The hand-off views are all written,
+with the abstract check and the port-arc table passing, and the own checks
+of the ECO's views all pass, with the `clk_core` port registers at 248.8 to
+298.6 ps at SS.
 
 ## Release 1.2
 
@@ -202,41 +237,40 @@ sign-off run:
 ## Targets and results
 
 Bench figures and layout figures come from the whole sign-off run of
-release 1.2 in fault-verdict run 03, on the ECO's final views with extracted
-parasitics. The outline, port-register and clock figures come from the
-project's own checks on those views in the same `make signoff`. Release
-1.1's figures are in route run 05's record.
+release 1.3 in release fix run 05, on the ECO's final views with extracted
+parasitics and the SRAM checks derated by 10%. The outline, port-register
+and clock figures come from the project's own checks on those views in the
+same `make signoff`. Release 1.2's and release 1.1's figures are in
+fault-verdict run 03's and route run 05's records.
 
-| target | specification | measured (fault-verdict run 03) | status |
+| target | specification | measured (release fix run 05) | status |
 |---|---|---|---|
-| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS +3.1 ps at SS, no failing endpoint of 33,922 timed | met |
-| hold, both modes | no negative slack at SS and FF | **-3.2 ps** at FF at `memory.u_slots.g_slot[1].u_odd` `wdata_in[18]` with the SRAM checks derated by 10% (release fix run 02, `func`); +1.8 ps at FF and +14.9 ps at SS without the derate | **not met** (release 1.3 mends it) |
-| scan shift | 100 MHz | setup +3,899 ps at SS, hold +1.8 ps at FF without the SRAM check derate (not measured with it); shift simulation of the final netlist passes on all 8 chains | setup met; hold as the row above |
+| `clk_core` | 830.08 MHz (1,204.7 ps) at SS with 5% OCV | setup WNS +4.3 ps at SS, no failing endpoint of 33,922 timed | met |
+| hold, both modes | no negative slack at SS and FF | +2.5 ps at FF and +13.5 ps at SS, with the SRAM checks derated by 10% | met |
+| scan shift | 100 MHz | setup +3,897 ps at SS, hold as the row above; shift simulation of the final netlist passes on all 8 chains | met |
 | benchmark filter, slot ready to verdict | at most 56 cycles | 48 | met |
 | load to dependent use | 4 cycles | 3 | met |
 | mispredicted branch, fetch to target fetch | 7 cycles | 6 | met |
 | ALU to dependent ALU | 1 cycle | 1 | met |
-| size | 58,666 cells after synthesis at `PHYS_REGS` 20 (specification, Size) | 58,811 after synthesis of the patched RTL, 66,703 in the final layout (fill aside) | met |
+| size | 58,666 cells after synthesis at `PHYS_REGS` 20 (specification, Size) | 58,813 after synthesis of the patched RTL, 66,712 in the final layout (fill aside) | met |
 | macros | 18 | 18 | met |
 | utilization, aspect ratio, die area | 56%, 1.0 to 1.3, 37,600 to 37,700 um2 | 56.5%, 1.0 (189.81 x 189.81 um core), 37,686 um2 | met |
-| SLVT instances | none at any stage | 0 at every stage and in the GDS (50.18% LVT with fill) | met |
+| SLVT instances | none at any stage | 0 at every stage and in the GDS (50.26% LVT with fill) | met |
 | layers | signals M1 to M7, supply on M8 and M9 | signals on M2 to M7; no router, DRC or LVS error | met |
 | static IR drop | 2% per rail, from the M9 supply pins | 0.80% (5.58 mV) at the worst rail | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit at any corner in either mode | met |
-| clock insertion, skew at port registers | under 300 ps, within 30 ps | `clk_core` port registers at 248.6 to 297.2 ps at SS, `clk_cfg` at 261.1 to 270.8 ps; 35.1 ps from the tree's mean at most, and sign-off's clocks check passes | insertion met |
-| `clk_cfg` latency against `clk_core` | matched at SS and FF | means 265.0 against 262.1 ps at SS and 151.6 against 159.5 ps at FF: 2.9 ps later at SS, 7.9 ps earlier at FF | within one step of the root chain (19.2 ps at SS, 10.5 ps at FF) |
+| clock insertion, skew at port registers | under 300 ps, within 30 ps | `clk_core` port registers at 248.8 to 298.6 ps at SS, `clk_cfg` at 261.1 to 270.9 ps; 36.1 ps from the tree's mean at most, and sign-off's clocks check passes | insertion met |
+| `clk_cfg` latency against `clk_core` | matched at SS and FF | means 265.0 against 262.5 ps at SS and 151.6 against 159.9 ps at FF: 2.5 ps later at SS, 8.4 ps earlier at FF | within one step of the root chain (19.2 ps at SS, 10.5 ps at FF) |
 | port registers | within half the core's depth from their pins | every group within it, deepest 85.4 um against 94.9 um | met |
-| four-state outputs after reset | no X on control outputs | none on the ECO's final netlist (`make fv-own-checks`) | met |
-| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; 97.5% lines, 96.9% branches | met |
+| four-state outputs after reset | no X on control outputs | none on the ECO's final netlist (`make rf-own-checks`) | met |
+| testbench, gate-level runs, coverage | all pass, 90% lines and branches | 12 of 12 bench runs and 4 further runs (`reset_ports` and `map_top` among them) on RTL, 24 of 24 on the synthesized and final netlists; 97.5% lines, 96.9% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control, in the whole run | met |
 | equivalence, final netlist against RTL and synthesis | proved | every register and output proved against the resynthesized patched netlist; against the patched RTL 24,441 of 24,499 compare points proved, the rest equal in 20,000 random cycles | met |
 | power on the workload |  | 110.3 mW at TT (typical SRAM views, an estimate) | reported |
 
-The spread of 48.6 ps over the `clk_core` port registers at SS is
+The spread of 49.8 ps over the `clk_core` port registers at SS is
 reported by the own clock check and not judged; sign-off measures port skew
-from the tree's mean and passes it. `signoff/pending` lists the hold miss at
-FF with the SRAM check derate as a project row; sign-off's own configuration
-for release 1.2 carries no check derate and passes.
+from the tree's mean and passes it.
 
 
 ## Layout of the repository
@@ -305,12 +339,13 @@ minutes, and the routed ECO takes about 55 minutes, at up to 30 GB, so
 nothing else heavy should run beside it (a detailed route beside a sign-off
 run was killed for memory once). A sign-off part, the sign-off run with the
 views and own checks beside it, needs more than 13 GB, and a layout ECO's
-router up to 32.8 GB, so `make signoff` runs the sign-off parts after all
-the layout work (release fix run 02). On the machine of release fix runs 01
-to 03 every stage took about twice as long: the routed ECO 118 minutes, the
-fault-verdict ECO 107, the release fix ECO 98 and its sign-off part 30, so
-one `make signoff` from a fresh clone takes about 10 hours there. The Vt swap after it is a stage of its own
-(`build/eco/vt.sha`), so a change to it does not route again. The thread counts are part of
+router up to 33.2 GB (release fix run 05), so `make signoff` runs the sign-off parts after all
+the layout work (release fix run 02). The Vt swap after the routed ECO is a stage of its own
+(`build/eco/vt.sha`), so a change to it does not route again. In release fix run 05 one `make signoff` from a fresh clone
+took 5 h 42 min: release 1.1 to its final views 2 h 20 min, the
+fault-verdict ECO 56 minutes and the release fix ECO 61 with their final
+views, and the three sign-off parts 24 to 26 minutes each. On the machine of
+release fix runs 01 to 04 every stage took about twice as long. The thread counts are part of
 each stage's inputs, so every later target must be given the counts that
 built the views, or the flow starts again from placement. That holds for the
 fault-verdict targets too: `make fv-own-checks NUM_THREADS=4` on a build made
@@ -433,3 +468,8 @@ they must.
 Release 1.2's views come from the ECO's final database (`make fv-views`, into
 `build/fault_verdict/views/`). In fault-verdict run 01 every view was written, the abstract check passed,
 and every arc of the six models lies within 0.01 ps of the block.
+Release 1.3's views come from the release fix ECO's final database (`make
+rf-views`, into `build/release_fix/views/`), with the SRAM check derate in
+their constraints. In release fix run 05 every view was written, the
+abstract check passed, and every arc of the six models lies within 0.01 ps
+of the block (63 rows).
